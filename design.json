@@ -14,6 +14,9 @@
     "rtl/ffx_sctl.sv",
     "rtl/ffx_slice.sv",
     "rtl/ffx_ingress.sv",
+    "rtl/ffx_cmd_queue.sv",
+    "rtl/ffx_free_fifo.sv",
+    "rtl/ffx_untracked.sv",
     "rtl/ffx_lookup.sv",
     "rtl/ffx_slots.sv",
     "rtl/ffx_records.sv",
