@@ -335,8 +335,7 @@ writes to them or to read-only registers are ignored.
      - 0x46465801
      - Read only.
 
-A write reaches the core between 4 and 12 ring cycles after it leaves the
-node. The counters are copied to the ring domain continuously, so a read
+A write reaches the core within 7 ring cycles after it leaves the node. The counters are copied to the ring domain continuously, so a read
 returns a value that is at most 12 ring cycles old. A configuration change
 acts on snippets whose lookup follows its arrival in the core.
 
