@@ -157,7 +157,8 @@ Channel behaviour
 A payload byte is a present byte whose index in the snippet (8 x beat +
 lane) is at or beyond the payload offset. Every snippet of a sampled,
 tracked flow counts its payload bytes into the flow's histogram. Each channel
-takes one beat per cycle sustained, for snippets of at least eight beats. The
+takes one beat per cycle sustained for snippets of 16 beats (128-byte
+snippets), and a snippet of n beats takes max(n, 16) cycles. The
 channel is never held back by the export.
 
 After a core reset each channel discards beats up to and including the next
@@ -431,8 +432,10 @@ with reason idle.
 Slice ports
 -----------
 
-All inputs are registered at the slice's pins and all outputs are driven by
-flops.
+All outputs are driven by flops, and all inputs but ``res_ready`` are
+registered at the slice's pins. ``res_ready`` enables the result register
+through one gate, so that ``res_valid`` can fall in the cycle after a
+transfer.
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +505,14 @@ the slice's input register. A command may arrive before its snippet.
 only for a slot that has had a snippet since its first, and at most one
 close is outstanding for each slot.
 
-A first beat is accepted at least S = 256 / ``MERGE_W`` cycles (8 at the
-chosen width of 32) after the previous first beat, and only once the count
+A first beat is accepted at least S = 256 / ``MERGE_W`` cycles (16 at the
+chosen width of 16) after the previous first beat, and only once the count
 bank that it will use has been handed to the merge. A last beat is accepted
 at least S cycles after the previous snippet's last beat, so the merges of
-short snippets never queue up behind each other. Snippets of 8 to 16 beats back to back run at one beat
-per cycle. Every counted snippet is in the slot's histogram within 15 cycles
-of its last beat. Bins saturate at 65535. An idle close returns the result of
+short snippets never queue up behind each other. At ``MERGE_W`` = 16, snippets
+of 16 beats run at one beat per cycle and 8-beat snippets (64-byte frames) at
+half rate, since a snippet of n beats takes max(n, S) cycles. Every counted
+snippet is in the slot's histogram within S + 7 cycles (23) of its last
+beat. ``cmd_first`` with ``cmd_ignore`` ignores the snippet and leaves the
+slot's stored bins as they are. Bins saturate at 65535. An idle close returns the result of
 the slot's last merge. Results leave in command order.

@@ -1,7 +1,7 @@
 package ffx_pkg;
 
   // sizing
-  localparam int MERGE_W = 32;
+  localparam int MERGE_W = 16;
   localparam int SPACING = 256 / MERGE_W;
   localparam int BINS = 256;
   localparam int SLICE_SLOTS = 16;
