@@ -36,7 +36,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bank_reuse",
+      "+test=ignore_idle",
+      "+test=offsets",
+      "+test=saturate",
+      "+test=stale",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,43 @@
+# Histogram slice, hardened once and placed four times in the top
+include = "signoff/ffx_slice.limits.toml"
+design = "designs/ffx_slice.json"
+
+[files]
+synth = "build/ffx_slice/1_synth.v"
+def = "build/ffx_slice/6_final.def"
+
+# Partition budget: the top owns 0.40 ns of each cycle outside the slice,
+# until the first top placement sets the split.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ffx_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ffx_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL declares the ports and ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asynchronous at the port and reaches only the reset synchronizer"
