@@ -63,12 +63,25 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=windows",
+      "+test=idle",
+      "+test=collide",
+      "+test=scanner",
+      "+test=ring",
+      "+test=abort",
+      "+test=resets",
+      "+test=crossing",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ffx_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,

@@ -51,7 +51,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/ffx_slice_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,

@@ -502,7 +502,7 @@ closes are ordered among them. A snippet's command must be in the slice's
 command register no later than 10 cycles after the snippet's first beat is in
 the slice's input register. A command may arrive before its snippet.
 ``cmd_close`` and ``cmd_ignore`` are never both set. An idle close is sent
-only for a slot that has had a snippet since its first, and at most one
+only for a slot whose first snippet command has been sent, and at most one
 close is outstanding for each slot.
 
 A first beat is accepted at least S = 256 / ``MERGE_W`` cycles (16 at the
