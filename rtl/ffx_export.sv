@@ -402,13 +402,18 @@ module ffx_export (
   );
 
   always_ff @(posedge output_clk) begin
-    if (abort_load) begin
+    if (abort_load)
       ex_tdata <= ABORT_BEAT;
-      ex_tlast <= 1'b1;
-    end else begin
+    else
       ex_tdata <= queue_read_data;
-      ex_tlast <= ram_last;
-    end
+  end
+
+  // ex_tlast is reset so that no control output is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (reset)
+      ex_tlast <= 1'b0;
+    else if (output_load)
+      ex_tlast <= abort_load || ram_last;
   end
 
   // Output and read data flags
