@@ -80,7 +80,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ffx_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,20 @@
+#!/bin/sh
+# Four-state run of the top: no control output may be unknown after reset.
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/xcheck}
+mkdir -p "$build"
+
+list=$build/ffx_top_xcheck.f
+python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+print("\n".join(design["files"]))
+' "$root/design.json" > "$list"
+printf '%s\n' sim/asap7_cells.sv models/fakeregfile_128x64.sv models/fakeram_256x64.sv \
+  models/fakeram7_64x256.sv tests/xcheck/ffx_top_xcheck.sv >> "$list"
+
+cd "$root"
+"$root/tools/sim/xcheck_top.sh" "$list" ffx_top_xcheck "$build"
+grep -q '^XCHECK PASS' "$build/ffx_top_xcheck.log"
