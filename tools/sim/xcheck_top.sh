@@ -1,0 +1,13 @@
+#!/bin/sh
+# Four-state run of the top in Poppy: FILE_LIST TOP BUILD_DIR, from the project root.
+set -eu
+
+list=$1
+top=$2
+build=$3
+log=$build/$top.log
+
+status=0
+poppy sim -f "$list" --top "$top" --seed 1 --cache "$build/poppy" > "$log" 2>&1 || status=$?
+tail -5 "$log"
+exit $status
