@@ -44,7 +44,9 @@ asserted and until the flow table is initialized (256 cycles after release),
 every ``chN_tready`` is low and ``ex_tvalid`` is low. The ring keeps running
 and keeps its registers. After release the core holds the reset values of the
 configuration until the ring domain has sent the whole configuration again.
-Reads of the counters return the last snapshot until a new one arrives.
+The core's counters return to 0, and reads of the counters return the last
+snapshot until a new one arrives. The configuration is in effect again
+within 32 ring cycles after the later of the two resets ends.
 
 Ring reset alone (``ring_rst_n``) returns the ring registers to their reset
 values. While it is asserted ``ring_out_valid`` is low and ring transfers are
@@ -163,7 +165,8 @@ channel is never held back by the export.
 
 After a core reset each channel discards beats up to and including the next
 ``tlast``, since the channel may have been mid-snippet. If the channel was
-between snippets, the first snippet after the reset is lost.
+between snippets, the first snippet after the reset is lost. This holds at
+power-up too.
 
 Export record
 ~~~~~~~~~~~~~
@@ -202,8 +205,9 @@ A record is two beats, ``tlast`` on the second. All bits not listed are 0.
    * - 16k+15:16k (k = 0 to 7)
      - Wire length of packet k.
    * - 128+16k+15:128+16k
-     - Inter-arrival time of packet k in units of 16 ns, saturated at
-       65535. Packet 0 has 0.
+     - Inter-arrival time of packet k in units of 16 ns,
+       floor(((t(k) - t(k-1)) mod 2^40) / 16) saturated at 65535, where t is
+       the TUSER timestamp. Packet 0 has 0.
 
 Fields of packets at or beyond the packet count are 0.
 
@@ -427,7 +431,12 @@ Idle closes
 A scanner visits one slot each cycle, so every slot is visited once a round
 of 64 cycles. The age of a live slot is the number of rounds since its last
 hit. When TIMEOUT is not 0 and the age reaches TIMEOUT, the slot is closed
-with reason idle.
+with reason idle. An entry of the untracked buffer is dropped in the same way
+when its hash has not been seen for TIMEOUT rounds.
+
+A packet of a flow that arrives after its idle close either is skipped or
+starts a new flow. Which of the two happens depends on whether the entry's
+done rewrite has landed, and both outcomes are correct.
 
 Slice ports
 -----------
