@@ -514,8 +514,11 @@ the slice's input register. A command may arrive before its snippet.
 only for a slot whose first snippet command has been sent, and at most one
 close is outstanding for each slot.
 
-A first beat is accepted at least S = 256 / ``MERGE_W`` cycles (16 at the
-chosen width of 16) after the previous first beat, and only once the count
+A beat is accepted when the counting stage takes it from the slice's input
+register. The pins may take up to two beats ahead of that, because
+``sn_tready`` is a flop. A first beat is accepted at least S = 256 /
+``MERGE_W`` cycles (16 at the chosen width of 16) after the previous first
+beat, and only once the count
 bank that it will use has been handed to the merge. A last beat is accepted
 at least S cycles after the previous snippet's last beat, so the merges of
 short snippets never queue up behind each other. At ``MERGE_W`` = 16, snippets

@@ -70,10 +70,12 @@ module ffx_count
   logic [7:0]  skid_keep;
   logic        skid_last;
   logic [7:0]  skid_poff;
+  logic        pin_held;
   logic        take;
 
   assign skid_load = skid_valid ? take : (pin_valid && !take);
   assign skid_valid_next = skid_valid ? (!take || pin_valid) : (pin_valid && !take);
+  assign pin_held = pin_valid && skid_valid && !take;
 
   ffx_clock_gate u_skid_gate (
     .clk         (clk),
@@ -90,7 +92,9 @@ module ffx_count
   end
 
   // Mark the pin register stale once its beat has moved into the skid register, because
-  // the register only reloads when sn_tready is high again.
+  // the register only reloads when sn_tready is high again. sn_tready rises as soon as
+  // the pin register is empty, even with the skid register full, to avoid losing a cycle
+  // when a held beat leaves.
   always_ff @(posedge clk) begin
     if (reset) begin
       pin_stale <= 1'b1;
@@ -102,7 +106,7 @@ module ffx_count
       else if (skid_valid && take)
         pin_stale <= 1'b1;
       skid_valid <= skid_valid_next;
-      sn_tready <= !skid_valid_next;
+      sn_tready <= !skid_valid_next || (!sn_tready && !pin_held);
     end
   end
 

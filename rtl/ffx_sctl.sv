@@ -8,6 +8,7 @@ module ffx_sctl
 (
   input  logic               clk,
   input  logic               reset,
+  input  logic               rst_n,
   input  logic               scan_en,
 
   input  logic               cmd_valid,
@@ -234,13 +235,14 @@ module ffx_sctl
   // Every snippet whose first beat arrived 11 or more cycles ago has had its command.
   assign command_balance = snippet_commands - late_snippets - 6'(arrival_history[10]);
 
-  command_deadline: assert property (@(posedge clk) disable iff (reset)
-    command_balance < 6'd32);
-
-  command_overflow: assert property (@(posedge clk) disable iff (reset)
-    command_count_next <= 4'(COMMAND_DEPTH));
-
-  result_overflow: assert property (@(posedge clk) disable iff (reset)
-    result_count_next <= 5'(RESULT_DEPTH));
+  // The checks are also held off by rst_n itself, because a reset that is low from power-up
+  // leaves the synchronizer in its random state until the first clock edge.
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && !reset) begin
+      command_deadline: assert (command_balance < 6'd32);
+      command_overflow: assert (command_count_next <= 4'(COMMAND_DEPTH));
+      result_overflow: assert (result_count_next <= 5'(RESULT_DEPTH));
+    end
+  end
 
 endmodule

@@ -96,6 +96,7 @@ module ffx_slice
   ffx_sctl u_sctl (
     .clk           (clk),
     .reset         (reset),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
@@ -142,6 +143,7 @@ module ffx_slice
   ffx_sweep u_sweep (
     .clk                (clk),
     .reset              (reset),
+    .rst_n              (rst_n),
     .head_valid         (head_valid),
     .head_kind          (head_kind),
     .head_slot          (head_slot),

@@ -8,6 +8,7 @@ module ffx_sweep
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    rst_n,
 
   input  logic                    head_valid,
   input  logic                    head_kind,
@@ -255,7 +256,10 @@ module ffx_sweep
   end
 
   // The last word of a snippet of 8 to 16 beats is written within SPACING + 7 cycles of its last beat.
-  merge_deadline: assert property (@(posedge clk) disable iff (reset)
-    !(write_valid && merged_last_group && merge_due[write_bank]) || merge_age[write_bank] <= 5'(SPACING + 7));
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && !reset) begin
+      merge_deadline: assert (!(write_valid && merged_last_group && merge_due[write_bank]) || merge_age[write_bank] <= 5'(SPACING + 7));
+    end
+  end
 
 endmodule
