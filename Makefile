@@ -4,9 +4,10 @@ include tools/flow.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all ci ci-slice synth-slice synth-top floorplan-slice place-slice images-slice \
+	cts-slice route-slice final-slice views-slice \
 	check-floorplan-slice check-floorplan-broken equivalence-slice early-slice clean-slice FORCE
 
-all: place-slice images-slice
+all: views-slice images-slice
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -26,7 +27,7 @@ SLICE_RTL := $(call design_files,designs/ffx_slice.json)
 SLICE_MACROS := fakeregfile_128x64
 SLICE_SDC := constraints/ffx_slice_func.sdc
 SLICE_CONSTRAINTS := $(SLICE_SDC) constraints/ffx_slice_shift.sdc constraints/ffx_slice_common.tcl
-SLICE_FLOW := $(wildcard flow/common/*.tcl) flow/slice/settings.tcl
+SLICE_FLOW := $(wildcard flow/common/*.tcl) flow/slice/settings.tcl $(LAYOUT_HOOKS)
 SLICE_NETLIST := $(SLICE_BUILD)/1_synth.v
 SLICE_REFERENCE := $(SLICE_BUILD)/1_synth_reference.v
 
@@ -64,11 +65,75 @@ $(eval $(call slice_stage,3_1_global_place,3_1_global_place,$(SLICE_BUILD)/2_flo
 $(eval $(call slice_stage,3_2_scan_stitch,3_2_scan_stitch,$(SLICE_BUILD)/3_1_global_place.odb))
 $(eval $(call slice_stage,3_place,3_3_place,$(SLICE_BUILD)/3_2_scan_stitch.odb))
 
+$(eval $(call slice_stage,4_1_cts,4_1_cts,$(SLICE_BUILD)/3_place.odb))
+$(eval $(call slice_stage,4_cts,4_2_repair,$(SLICE_BUILD)/4_1_cts.odb))
+$(eval $(call slice_stage,5_1_global_route,5_1_global_route,$(SLICE_BUILD)/4_cts.odb))
+$(eval $(call slice_stage,5_route,5_2_detailed_route,$(SLICE_BUILD)/5_1_global_route.odb))
+$(eval $(call slice_stage,6_1_fill,6_1_fill,$(SLICE_BUILD)/5_route.odb))
+$(eval $(call slice_stage,6_final,6_2_final,$(SLICE_BUILD)/6_1_fill.odb))
+
 floorplan-slice: $(SLICE_BUILD)/2_floorplan.odb
 place-slice: $(SLICE_BUILD)/3_place.odb
+cts-slice: $(SLICE_BUILD)/4_cts.odb
+route-slice: $(SLICE_BUILD)/5_route.odb
+final-slice: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
+
+# GDS: the final DEF's wiring merged with the cells' layouts. The register
+# file has no layout in the kit, so its cell stays empty.
+SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SLICE_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/6_final_gds.inputs: $(SLICE_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$@,flow/common/gds_merge.py $(SLICE_BUILD)/6_final.def)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final_gds.inputs
+	klayout -b -r flow/common/gds_merge.py -rd design=$(SLICE) -rd def_file=$(SLICE_BUILD)/6_final.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(SLICE_LEFS)" \
+	  -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='fake.*' -rd out_file=$@ \
+	  > $(SLICE_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(SLICE_BUILD)/logs/6_final_gds.log; exit 1; }
+
+# Views for the top: abstract, Liberty for each corner, netlist, GDS and SDC
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_CORNERS := SS TT FF
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib) \
+	$(SLICE_VIEWS)/$(SLICE).v $(SLICE_VIEWS)/$(SLICE).gds $(SLICE_VIEWS)/$(SLICE).sdc
+
+views-slice: $(SLICE_VIEW_FILES)
+
+$(SLICE_VIEWS)/lef.inputs: $(SLICE_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$@,flow/slice/6_3_abstract.tcl $(SLICE_FLOW) $(SLICE_BUILD)/6_final.odb)
+
+$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/lef.inputs
+	$(call layout_stage,slice,$(SLICE),$(SLICE_BUILD),flow/slice/6_3_abstract.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_BUILD)/logs/6_3_abstract.log)
+
+.PRECIOUS: $(SLICE_VIEWS)/lib_%.inputs
+$(SLICE_VIEWS)/lib_%.inputs: $(SLICE_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$@,flow/slice/6_4_timing_model.tcl $(SLICE_FLOW) $(SLICE_CONSTRAINTS) $(SLICE_BUILD)/6_final.odb)
+
+$(SLICE_VIEWS)/$(SLICE)_%.lib: export FLOW_VIEW_CORNER = $*
+$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/lib_%.inputs
+	$(call layout_stage,slice,$(SLICE),$(SLICE_BUILD),flow/slice/6_4_timing_model.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_BUILD)/logs/6_4_timing_model_$*.log)
+
+$(SLICE_VIEWS)/$(SLICE).v: $(SLICE_BUILD)/6_final.odb
+	cp $(SLICE_BUILD)/6_final.v $@
+
+$(SLICE_VIEWS)/$(SLICE).sdc: $(SLICE_BUILD)/6_final.odb
+	cp $(SLICE_BUILD)/6_final.sdc $@
+
+$(SLICE_VIEWS)/$(SLICE).gds: $(SLICE_BUILD)/6_final.gds
+	cp $< $@
 
 # Pictures, drawn by the open GUI from the stage's DEF
-images-slice: $(SLICE_BUILD)/images/placed.png
+images-slice: $(SLICE_BUILD)/images/placed.png $(SLICE_BUILD)/images/routed.png
+
+$(SLICE_BUILD)/images/routed.png: $(SLICE_BUILD)/6_final.odb flow/common/routed_image.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_MACROS="$(SLICE_MACROS)" \
+	  IMAGE_DEF=$(SLICE_BUILD)/6_final.def IMAGE_FILE=$@ \
+	  openroad -exit flow/common/routed_image.tcl > $(SLICE_BUILD)/logs/image_routed.log 2>&1
+	test -s $@
 
 $(SLICE_BUILD)/images/%.png: $(SLICE_BUILD)/3_place.odb flow/common/image.tcl
 	@mkdir -p $(dir $@)

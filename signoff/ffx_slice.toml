@@ -5,6 +5,7 @@ design = "designs/ffx_slice.json"
 [files]
 synth = "build/ffx_slice/1_synth.v"
 def = "build/ffx_slice/6_final.def"
+gds = "build/ffx_slice/6_final.gds"
 
 # Partition budget: the top owns 0.40 ns of each cycle outside the slice,
 # until the first top placement sets the split.
