@@ -29,11 +29,15 @@ define reference
 	  --remove-port scan_out -o $(2) --findings $(2).findings $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
 
+# Options and commands of laypnr's own that the stages take through
+# flow_hook (flow/common/hooks.tcl)
+LAYOUT_HOOKS := $(wildcard tools/layout/*.tcl)
+
 # $(call layout_stage,LEVEL,DESIGN,BUILD,SCRIPT,NETLIST,SDC,LOG)
 define layout_stage
 	@mkdir -p $(3)/logs $(3)/reports
 	FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_DESIGN=$(2) FLOW_BUILD=$(3) FLOW_NETLIST=$(5) \
-	FLOW_SDC=$(6) FLOW_THREADS=$(THREADS) \
+	FLOW_SDC=$(6) FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/layout \
 	$(LAYOUT) -exit $(4) > $(7) 2>&1 || { grep -E '^(Error|check:|\[ERROR)' $(7) | tail -40; exit 1; }
 endef
 
@@ -44,3 +48,5 @@ define equivalence
 	  || { tail -5 $(7); exit 1; }
 	@grep -o 'Verdict: [A-Z-]*' $(7)
 endef
+
+include tools/top.mk
