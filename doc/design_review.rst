@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported faults that they could show, each with its failing case. A second
+set of cases came from a later reading of the plan and the requirements. The
+table keeps each case that held, the fix that went into the plan, and the
+test, assertion or run that covers it. Runs are named by testbench
+(``slice`` or ``top``) and test, and the assertions are those in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Count-bank reuse had no slack. With 8-beat snippets A, B and C back to
+       back, A's last group was cleared on the edge where C's first
+       increment landed, so C stalled or added to A's unmerged counts.
+     - high
+     - Counter update (clear ? 0 : count) + increment, with the group
+       cleared on the edge that hands it to the sweep. A first beat at f
+       needs its bank handed over by f+2. The command deadline of 10 cycles
+       is a hard requirement.
+     - slice ``bank_reuse`` (8-beat snippets back to back, first beats of
+       bytes 0xE0 to 0xFF, commands at the deadline), ``command_deadline``
+       assertion
+   * - 2
+     - At ``MERGE_W`` = 16 the spacing rule holds snippets shorter than 16
+       beats, so 64-byte frames run at half rate, against the promised full
+       rate.
+     - high
+     - Throughput is stated for snippets of at least S beats. The width is
+       chosen by the sizing rule and the specification states the rate.
+     - slice ``workload`` (16-beat snippets at 1000 beats per 1000 cycles,
+       then 8-beat snippets at max(n, S)), top ``workload``
+   * - 3
+     - An idle close needed a read-only sweep, so at line rate idle closes
+       starved or pushed merges past their deadline. Ignored snippets also
+       cost a sweep.
+     - high
+     - Reduction runs on every merge sweep and each slot keeps its S and N
+       in flops. An idle close returns the stored result. An ignored snippet
+       clears its bank in one cycle.
+     - slice ``ignore_idle`` (line-rate 8-beat snippets with ignored snippets
+       and idle closes), ``merge_deadline`` assertion
+   * - 4
+     - With a window below 8, the packets after the window missed and were
+       tracked again as new flows, giving several records per flow.
+     - high
+     - The packet that reaches the window rewrites the entry as done in the
+       same frame. Done entries skip later packets without counting them.
+     - top ``windows`` (windows 1, 2, 4 and 8 at full rate)
+   * - 5
+     - A late invalidation of a closed flow's entry could erase a new flow
+       that had taken that way.
+     - high
+     - A live entry matches only when it stands at its slot's own table
+       position and the slot is allocated and not closing. An entry at that
+       position is always the one the slot's latest insert wrote, so the
+       generation is compared only by the done rewrite, which is skipped
+       when an insert replaced the way.
+     - top ``scanner`` (new flow in the closed way, moved cycle by cycle over
+       the close)
+   * - 6
+     - The idle scanner and a hit could close one slot in the same cycle,
+       giving two records and a slot pushed twice into the free list.
+     - high
+     - One update port per slot. A hit in the same cycle wins and cancels
+       the idle close. A closing slot is invisible to the scanner and done to
+       lookups.
+     - top ``scanner`` and ``idle`` (hits and window-closing hits against the
+       close), assertions in ``ffx_free_fifo`` and ``ffx_slots``
+   * - 7
+     - A set with both ways live had no room for an untracked entry, so a
+       third flow either evicted a live one or was counted on every packet.
+     - medium
+     - Nothing is written to a full set. The hash enters an 8-entry
+       untracked buffer, searched by every lookup, so it is counted once.
+     - top ``collide`` (two live flows and a third in their set), top ``ring``
+       (counter)
+   * - 8
+     - A flow with no payload gives N = 0 and an undefined entropy.
+     - medium
+     - H = 0 for N of 0 or 1.
+     - top ``idle`` (header-only flows closed by timeout), top ``windows``
+       (closed by window)
+   * - 9
+     - A flow seen on a second channel merged its bytes into another flow's
+       slot in the other slice.
+     - medium
+     - The entry holds the channel. A hit from another channel is skipped
+       and counted.
+     - top ``collide`` (one flow on two channels)
+   * - 10
+     - A 7-bit payload offset could not express a snippet with no payload.
+     - medium
+     - The offset is 8 bits. An offset at or beyond the snippet's length
+       means no payload.
+     - slice ``offsets`` (0, 127, 128 and 255 on 16-beat snippets, offsets
+       near the length of 1 to 16 beats)
+   * - 11
+     - The configuration was lost when only one domain was reset.
+     - medium
+     - The whole configuration is sent again whenever either domain leaves
+       reset, and the core holds reset values until it arrives.
+     - top ``resets`` (each domain alone and both, in mid-traffic), top
+       ``crossing``
+   * - 12
+     - A channel reset in mid-snippet counted the tail of a snippet as a new
+       one.
+     - medium
+     - After a core reset the ingress discards beats up to the next
+       ``tlast``.
+     - top ``resets`` (core reset in mid-traffic)
+   * - 13
+     - Two channels reading and writing one set in a frame could both insert
+       into the same way.
+     - medium
+     - A read of a set with a write pending sees it by forwarding.
+     - top ``collide`` (flows of one set on channels 1 and 3, a done write
+       and a read of the set in one frame). No test yet of two inserts into
+       one set in one frame.
+   * - 14
+     - Inter-arrival times overflowed, and record fields past the packet
+       count held stale data.
+     - low
+     - Inter-arrival times saturate at 65535. Fields past the count are 0.
+     - top ``workload``, ``windows`` and ``backpressure`` (saturating gaps,
+       flows of 1 to 7 packets), each record checked bit by bit
+   * - 15
+     - The per-slot state and the slice's cell area were underestimated, so
+       the outlines were too small.
+     - low
+     - Per-slot state is about 100 bits. The outlines follow from the
+       synthesized area (plan, "Floorplans").
+     - placement runs r01 and r02 and the first top placement (plan,
+       "Floorplans")
+   * - 16
+     - Done and untracked flow-table entries never expired, so a later flow
+       with the same hash was skipped for good.
+     - high
+     - Done and untracked entries carry a round stamp, renewed when their
+       flow is seen, and expire after the idle timeout. A scrubber clears
+       them in unused table cycles before the stamp wraps.
+     - top ``idle`` (done entry expires, a renewed one stays), top ``collide``
+       (untracked entry expires). No test yet of the stamp's wrap.
+   * - 17
+     - At ``MERGE_W`` = 16, a 16-beat snippet followed by an 8-beat one put
+       the second merge five cycles past its deadline.
+     - high
+     - A last beat is accepted only S cycles after the previous last beat.
+     - ``merge_deadline`` assertion, slice ``workload`` (16-beat stream
+       straight into 8-beat snippets), mixed 8 to 16-beat snippets in
+       ``bank_reuse``, ``stale``, ``reset`` and ``random`` (seeds 1 to 3)
+   * - 18
+     - A core reset between the two beats of a record joined the half record
+       to the next one at the receiver.
+     - medium
+     - A flag that survives a core-only reset remembers the open record, and
+       an abort beat with ``tlast`` ends it after the reset.
+     - top ``abort`` (core reset alone gives one abort beat, the others none)

@@ -1,0 +1,738 @@
+Flow-feature extractor: the plan
+================================
+
+The flow-feature extractor of the campus switch takes the first eight
+packets of each sampled new flow, cut to 128-byte snippets, from four 50 Gb/s
+analytics channels. For every tracked flow it builds a 256-bin histogram of
+the payload bytes and exports one record per flow with the packet count,
+the wire lengths and inter-arrival times, the byte count N, the sum of
+c·log2(c) and the entropy. The ports, registers and arithmetic are specified
+in the interface specification, and the hand-off in the integration notes.
+
+The design is built at two levels. The histogram slice ``ffx_slice`` is
+hardened once and placed four times (``u_slice0`` to ``u_slice3``), one per
+channel. The top ``ffx_top`` holds the flow table, slot allocation, packet
+records, the entropy finisher, the export queue and the register-ring node.
+Both are closed on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) and carried through
+the late kit update by ECO.
+
+The slot-tag scheme follows the address-management FIFO of "A Real-Time
+HMAC-SM3 Acceleration Engine for High-Volume Packets" (section 4.2). A slot
+number is taken from a free list when a flow is admitted, travels with the
+flow's data through every stage, and is returned when the record has left.
+
+Measured figures below name the run (``r01``, ``r02``, listed in "Runs")
+or the report that gave them. Reports are named as the flow writes them in
+``build/ffx_slice/`` and ``build/ffx_top/``. Every figure that rests on the
+memories' typical-only timing view is marked as an estimate.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 1.000 ns at SS, 0.63 V, 100 C, setup uncertainty 30 ps, hold 8 ps
+   * - Ring clock ``ring_clk``
+     - 10.000 ns, asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
+   * - Channel ports
+     - input delay 450 ps, ``tready`` output delay 400 ps
+   * - Export ports
+     - output delay 550 ps, ``tready`` input delay 500 ps
+   * - Ring ports
+     - 4.5 ns in and out
+   * - Threshold voltage
+     - SLVT at most 35% of cells at each level
+   * - Slice floorplan
+     - 46% utilization, width to height 1 to 1.2
+   * - Top floorplan
+     - width to height 1 to 1.6 (tall), channels between slices at most
+       12 um
+   * - Keep-out
+     - 30 x 30 um at the north-east corner, no cells, no routing below M5
+   * - Layers
+     - slices M1 to M6, top M1 to M7, M8 and M9 for power
+   * - Static IR drop
+     - 2.5% per rail, split 1.0% in the slice and 1.5% in the top
+   * - Size
+     - about 26,000 cells per slice and 14,000 at the top, 37 SRAMs
+
+Slice
+-----
+
+One slice serves one channel and holds 16 flow slots. The snippet beats
+enter a counting stage, the counts of a finished snippet are merged into the
+slot's histogram by a sweep, and every sweep also reduces the merged
+histogram to S and N. Snippet control orders the work and decides when the
+next snippet may start.
+
+Counting. The input stage registers one beat per cycle. Each of the eight
+byte lanes is decoded to a 256-bit one-hot vector, masked by ``tkeep`` and
+the payload offset, and every bin forms an increment of 0 to 8 by population
+count, which is registered. Each bin has an 8-bit counter in each of two
+banks. A snippet counts into one bank, and the next snippet uses the other
+while the first is swept. The counter update is (clear ? 0 : count) +
+increment, so a group is cleared on the same edge that hands it to the
+sweep, and an ignored snippet clears its whole bank in one cycle.
+
+Merging. The sweep visits the 256 bins of the slot in S = 256 / ``MERGE_W``
+groups of ``MERGE_W`` bins. At the chosen width of 16 that is 16 groups. In
+each group it reads one 64-bit word (four 16-bit bins) from each of four
+register files, adds the frozen counters with saturation at 65535, and
+writes the sums back. Odd and even groups use the two halves of the eight
+files. The slot's first snippet ignores the stored words, so a freed slot is
+never cleared.
+
+Reduction. The merged bins of each group enter ``MERGE_W`` lanes that form
+c·L(c) as two 16 x 6 products, and the lanes and groups are summed in a tree
+of four-input adders. Each slot's S and N are kept in flops, and an idle
+close returns the stored result without a sweep.
+
+Latency. With the last beat taken at cycle e, the counters are final at
+e+3. Group g is read at e+3+g, merged at e+4+g and written at e+5+g. The
+last of the 16 groups is in the histogram at e+20, three cycles inside the
+required e+23 (S + 7). A following snippet of the same flow ends no earlier
+than e+16 and reads group g at e+19+g at the earliest, long after that
+group was written.
+
+Acceptance. A first beat at cycle f is accepted only when f is at least S
+cycles after the previous first beat and its bank's last group has been
+handed to the sweep by f+2. A last beat is accepted only S cycles or more
+after the previous last beat. A snippet of n beats therefore takes
+max(n, 16) cycles.
+
+The second rule is what keeps short snippets inside their deadline. Take a
+16-beat snippet A with its last beat at e and an 8-beat snippet B right
+behind it. B's first beat may go at e+1, 16 cycles after A's. Without the
+rule B ends at e+8, its sweep waits until A's has issued its last group at
+e+18, and B's last word is written at e+36, five cycles past its deadline of
+e+31. With the rule B's last beat waits until e+16, and the same e+36 is 20
+cycles after it. The merge-deadline assertion in ``ffx_sweep`` checks this
+bound on each snippet of 8 beats or more, and the worst merge age measured
+over the eleven slice runs is this same 20.
+
+Top
+---
+
+Each channel's ingress writes the pins into a four-entry FIFO that serves as
+the skid buffer behind the registered ``tready`` and as a delay line. It
+captures TUSER on the first beat and asks the lookup for the flow, and the
+first beat leaves the FIFO no sooner than two cycles after the request was
+taken, so that the slice has the snippet's command within its 10-cycle
+deadline. The lookup serves the four channels in a fixed eight-cycle frame
+on the two flow-table ways, allocates slots from four free-slot FIFOs, keeps
+the per-slot state in flops, and writes the packet records. The export
+takes the slices' results in turn, finishes the entropy with a restoring
+divider that makes one quotient bit per cycle, queues the two-beat record
+and frees the slot. It runs a fixed schedule of 15 cycles per result, which
+covers the required one close per 16 cycles. The ring node holds the
+configuration and the counters and crosses them between the clocks by
+handshakes.
+
+Sizing
+------
+
+``MERGE_W`` is the one parameter that moves the slice's size. The
+requirements allow 16 to 64, but 64 would read and write 1,024 bits per
+cycle where the eight register files give 512, which leaves 16 or 32. The
+rule was to synthesize at 32 first and then take whichever of 16 and 32
+gives the slice nearest 26,000 cells. The record "r01 and r02: choosing the
+merge width" has the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``MERGE_W``
+     - Cells
+     - Registers
+     - Placed WNS (ns)
+     - Die (um)
+   * - r01
+     - 32
+     - 53,066
+     - 11,876
+     - +0.005
+     - 139.9 x 167.4
+   * - r02
+     - 16
+     - 39,274
+     - 10,007
+     - -0.023
+     - 127.0 x 152.0
+   * - current build
+     - 16
+     - 39,338
+     - 10,007
+     - +0.006
+     - 127.116 x 152.280
+
+The current build is r02 after a later RTL fix (``logs/1_synth.log`` and
+``reports/3_place_paths.rpt`` of the slice). Neither width comes near
+26,000, because the counter array alone takes about 20,000 cells at either
+width (two banks of 256 8-bit counters, their adders and the 256 registered
+increments), and the trial estimate left it out. At 32 the reduction lanes
+add another 22,000. We took 16, the nearer of the two, which is also well
+inside the 52,000 cells that the sign-off limits allow.
+
+.. list-table:: What the width changes
+   :header-rows: 1
+
+   * - Figure
+     - ``MERGE_W`` = 32
+     - ``MERGE_W`` = 16
+   * - Snippet spacing S
+     - 8 cycles
+     - 16 cycles
+   * - Cycles for a snippet of n beats
+     - max(n, 8)
+     - max(n, 16)
+   * - 16-beat snippets (128 bytes)
+     - one beat per cycle
+     - one beat per cycle
+   * - 8-beat snippets (64-byte frames)
+     - one beat per cycle
+     - half rate
+   * - Last word written after the last beat at e
+     - e+12
+     - e+20
+   * - Merge deadline (S + 7)
+     - 15 cycles
+     - 23 cycles
+
+The slice's workload goal (16-beat snippets, 1000 beats per 1000 cycles)
+holds at 16, and the interface specification states the half rate for
+64-byte frames.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+   * - Slice histograms, 16 slots x 256 bins x 16 bits
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8.36 x 33.60
+     - 8 per slice, 32 in all
+   * - Flow table, one way each
+     - ``fakeram_256x64`` (1RW)
+     - 16.72 x 42.00
+     - 2
+   * - Packet records
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 2
+   * - Export queue, 32 records
+     - ``fakeram7_64x256`` (1RW)
+     - 33.25 x 46.80
+     - 1
+
+Every macro has its pins on its west edge on M4 and blocks M1 to M4. Its
+timing view is typical-only (0.218 ns clock to output, 0.050 ns setup and
+hold), so the constraints derate it by 10% and every figure that rests on it
+is an estimate.
+
+Floorplans
+----------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The core area is (standard-cell area after scan + 8 x 280.9 um²) / 0.46
+with width to height 1 to 1.2. The floorplan script takes the cell area from
+the synthesized netlist and counts each flop at the size of its scan twin,
+which replaces it after the floorplan.
+
+For r02 this is 8,602 um² including the eight register files, and the core
+is 8,602 / 0.46 = 18,700 um². Its width is sqrt(18,700 / 1.2) = 124.8 um,
+rounded up to the 0.054 um site, which gives 124.848 um. The height is 1.2
+times that rounded up to the 0.27 um row, 149.850 um. With a 1.08 um margin
+on each side the die is 127.008 x 152.010 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan estimate
+     - r02
+     - Current build
+   * - Cells after scan with the register files (um²)
+     - 6,647
+     - 8,602
+     - 8,612
+   * - Core (um)
+     - 109.8 x 131.8
+     - 124.848 x 149.850
+     - 124.956 x 150.120
+   * - Die (um)
+     - about 110 x 132
+     - 127.008 x 152.010
+     - 127.116 x 152.280
+   * - Utilization at floorplan
+     - 46%
+     - 46%
+     - 46%
+   * - Utilization placed
+     -
+     - 48%
+     - 48%
+
+The current build's figures come from the slice's ``logs/2_1_floorplan.log``
+and ``reports/3_place_summary.rpt``. The estimate assumed 7,000 scan flops at
+0.36 um² and 20,000 gates, about 4,400 um² of standard cells. The slice has
+6,355 um² instead. The flop size was right (the 10,007 registers of the
+routed slice take 3,655 um²), but there are 3,000 more of them, and the
+logic is about 2,700 um² against 1,900 um², mostly the counter array that the
+estimate left out. The outline grew by 14% in each direction.
+
+The eight register files sit in one row on the south edge in four facing
+pairs, the west one of each pair mirrored (``MY``), so each pair's pins open
+into one channel that leads north. In the current build the channels are
+12.852 um wide and the pairs 2.16 um apart, and the row's y (1.104 um) is on
+the M4 track grid. Logic may fill only 40% of each channel, because the
+channel carries the 420 pins of its pair. The merge and reduction pipeline
+sits just north of the row. The counter array takes the band from 30% to 75%
+of the logic height, held to 70% density, which also leaves room for the
+larger cells of the late kit update. The input stage, command queue and
+result queue sit at the north edge, where all signal pins are. The grid has
+M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and the slice's
+power pins are its M6 straps.
+
+Top outline
+~~~~~~~~~~~
+
+The top's outline follows from the slice's abstract. The four slices, all
+unrotated, form a 2 x 2 array in the south part (``u_slice0`` north-west,
+``u_slice1`` north-east, ``u_slice2`` south-west, ``u_slice3``
+south-east). The two columns of 127.008 um are placed 12 um apart and
+snapped to the M5 pitch (0.048 um), so that the slices' pins stay on the
+top's tracks, which leaves a column channel of 11.952 um. With the margins
+and the core rounded to sites the die is 268.164 um wide, and the 1:1.6
+aspect sets the height to 429.030 um (1:1.600, tall). The rows are 152.01 um
+high with a channel of 44 rows (11.880 um) between them, and what is left
+above the north row is the strip for the top's logic and memories, 110.97 um
+high. The strip and the channels give the top's 6,400 um² of cells about
+27,900 um² of free area, a density of 23% (``logs/3_place.log`` of the top).
+
+.. list-table:: Macros of the placed top (``3_place.def``)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Lower left (um)
+     - Orientation
+   * - ``u_slice0``
+     - ``ffx_slice``
+     - 1.104, 164.970
+     - R0
+   * - ``u_slice1``
+     - ``ffx_slice``
+     - 140.064, 164.970
+     - R0
+   * - ``u_slice2``
+     - ``ffx_slice``
+     - 1.104, 1.080
+     - R0
+   * - ``u_slice3``
+     - ``ffx_slice``
+     - 140.064, 1.080
+     - R0
+   * - ``u_lookup.u_way0.u_macro``
+     - ``fakeram_256x64``
+     - 38.000, 385.872
+     - MY
+   * - ``u_lookup.u_way1.u_macro``
+     - ``fakeram_256x64``
+     - 68.700, 385.872
+     - R0
+   * - ``u_records.u_iat.u_macro``
+     - ``fakeregfile_128x64``
+     - 97.400, 394.224
+     - MY
+   * - ``u_records.u_wlen.u_macro``
+     - ``fakeregfile_128x64``
+     - 121.800, 394.224
+     - R0
+   * - ``u_export.u_queue.u_macro``
+     - ``fakeram7_64x256``
+     - 233.834, 350.208
+     - R0
+
+The flow-table ways and the record files hang from the top of the strip in
+facing pairs in its west half, beside the ingress. The export queue stands
+against the east edge with its top 2 um below the keep-out. The keep-out is
+x 238.164 to 268.164 um and y 399.030 to 429.030 um. It has a placement
+blockage, obstructions on M1 to M4 and cut rows, so neither taps nor rails
+reach into it. The first placement still has 107 row-end tap cells and
+their M1 and M2 rails reaching 0.25 um into its west edge, where the rows
+end at 238.410 um, and that has to be fixed before the top is routed.
+
+The top was floorplanned around an abstract of the r02 outline. The routed
+slice of the current build is 127.116 x 152.280 um, and the floorplan
+script's rules then give a column channel of 11.988 um and a die of 268.434
+x 429.570 um. The bump grid in the top's sign-off configuration lies on the
+mesh of the present die and must follow.
+
+Pins
+~~~~
+
+.. list-table:: Signal pins by edge (``3_place.def`` of each level)
+   :header-rows: 1
+
+   * - Level and edge
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+     - Share of tracks
+   * - Slice, north
+     - all signal ports (``sn_`` west, then clock, reset and scan, then
+       ``cmd_`` and ``res_``)
+     - 170
+     - M5, every 0.48 um
+     - 23.004 to 104.124
+     - 10%
+   * - Top, west
+     - ``ch0_`` to ``ch3_`` (171 each, ``ch0_`` northmost), ``clk``,
+       ``rst_n``
+     - 686
+     - M4 397, M6 289
+     - 316.98 to 427.95
+     - 17%
+   * - Top, east
+     - ``ex_``
+     - 259
+     - M4 161, M6 98
+     - 316.98 to 398.03
+     - 9%
+   * - Top, south
+     - ``ring_`` (102), ``scan_en``, ``scan_in``, ``scan_out`` (43)
+     - 145
+     - M5 86, M7 59
+     - 128.112 to 140.064
+     - 33%
+
+The slice places its pins on every tenth M5 track (0.48 um), centred on the
+north edge, which leaves nine of ten tracks across the span for the top's
+wires to the pins. At the top, each channel gets a quarter of the strip's
+west edge and ``clk`` and ``rst_n`` the lowest 8 um of it. Pins may sit on
+adjacent tracks, and the 611 slots on or next to straps, fixed metal or
+blockages are left out
+(``logs/2_1_floorplan.log`` of the top). The share is the pin count over
+the tracks of both layers along the span. The south edge is the crowded one,
+since the ring and the scan ports must fit in the span of the central
+channel. The pin placer also packs ``ch0_`` into 6.3 um at the south end of
+its band, where it takes three of every four tracks.
+
+Buses over the north row
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slices take M1 to M6 and M6 is horizontal. All east-west wiring of the top
+therefore runs in the strip, and the 159 data nets of each south-row slice
+(``sn_`` 83, ``cmd_`` 10, ``res_`` 66) run north on M7 over the slice above.
+
+.. list-table:: M7 over one north-row slice
+   :header-rows: 1
+
+   * - Item
+     - Tracks
+   * - M7 tracks across 127.008 um at 0.064 um
+     - 1,985
+   * - Taken by the 47 landing straps of 0.544 um and their spacing
+     - about 490
+   * - Left for signals
+     - about 1,490
+   * - Used by the south-row slice's buses
+     - 159 (11%)
+
+Each of these nets gets a ``BUFx6f`` repeater in the first four rows of the
+row channel, just north of its pin, so that its long part runs straight
+north instead of round through the column channel. The 318 repeaters are
+``dont_touch``, because repair would otherwise remove them. A trial global
+route of the placed top uses 4.0% of M7 and ends without overflow, and its
+tightest spot is in the strip beside the record files at 119% of what
+detailed routing can fill (``reports/3_place_congestion.rpt`` of the top).
+
+Timing
+------
+
+Slice stages
+~~~~~~~~~~~~
+
+A cycle at SS leaves about 0.85 ns of logic after the 30 ps uncertainty,
+the setup time and the clock to output, which is one add or compare and a
+mux per stage. The slice's placed paths (``reports/3_place_paths.rpt``,
+ideal clocks, ``scan_en`` free) give the stages below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Logic in the cycle
+     - Placed slack (ps)
+   * - Count loop, counter to counter
+     - operand select by AND-OR, 8-bit add of the registered 4-bit
+       increment
+     - above +35.8 (no counter endpoint among the 20 worst)
+   * - Merge, ``merge_first`` to ``merged``
+     - broadcast of the first-snippet select, word mux, 17-bit add,
+       saturation
+     - +6.2
+   * - Merge, register file to ``merged``
+     - clock to output 0.218 ns derated 10% to 0.240 ns, then the same
+       mux, add and saturation
+     - about +180, estimate
+   * - Reduction lanes, ``lane_count`` to ``bytes_level1``
+     - four-input 18-bit add
+     - +15.3
+   * - Reduction products, ``lane_log`` to ``product_high``
+     - 16 x 6 product
+     - above +35.8
+
+The register-file figure is worked from the ``merge_first`` path, where the
+mux, add and saturation take 0.50 ns, and it is an estimate on the typical
+view. The merge stage is the one that carries the requirement's risk of a
+path from the counters to eight macros and back every cycle. After the
+clock tree the register files' clock pins arrive about 70 ps before the
+``merged`` flops (``reports/4_1_cts_clock.rpt``), which helps the read path
+and takes the same from the write path, whose data leaves a flop and goes
+straight into the files. Once the clock is propagated the products are the
+worst paths, and the routed slice ends at +59.1 ps setup and +13.4 ps hold at
+SS and +4.4 ps hold at FF (``reports/6_final_summary.rpt``, estimate).
+
+Top stages
+~~~~~~~~~~
+
+The lookup frame gives channel c the table read in cycle 2c and the write
+five cycles later. An operation reads both ways (0.240 ns derated clock to
+output into ``check_entry_q``), checks tags, slot state and expiry in the
+next stage, compares the set with the two writes still in flight, decides in
+its fifth cycle and writes in its sixth. The divider makes one quotient bit
+per cycle with a 26-bit trial subtraction and a mux, and its 12 quotient
+bits fit the 15-cycle schedule. The top's placed paths
+(``reports/3_place_paths.rpt``, ideal clocks) give these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst path
+     - Placed slack (ps)
+   * - Channel input, 450 ps input delay
+     - ``ch3_tvalid`` to ``u_ingress3.ch_tready``
+     - +101.7
+   * - Lookup decide, forwarding compare
+     - ``u_lookup.write_set_q`` to ``u_lookup.decide_match_q``
+     - +128.9
+   * - Lookup read, flow-table word into the check stage
+     - no endpoint among the 20 worst
+     - above +140, estimate
+   * - Divider step
+     - no endpoint among the 20 worst
+     - above +140
+   * - Slice scan ports
+     - ``scan_in[7]`` to ``u_slice1``
+     - +100.8
+   * - Ring to core, 1 ns bound
+     - ``u_ring.config_hold`` to ``u_ring.core_config``
+     - +379.9
+
+The worst slack of the placed top is +100.8 ps with no negative paths
+(``reports/3_place_summary.rpt``). The result capture in the export, a
+four-way mux of the slices' ``res_bytes`` across the die, was 71.7 ps short
+before timing repair and met after it. Hold is 7.9 ps short with ideal
+clocks and is left to the repair after the clock tree.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every slice port meets a flop next to its pin on both sides of the
+boundary, and a budget is simply the share of the cycle that the top may
+use outside the slice. The slice started from 0.40 ns on every port. The first
+top placement measured the time that the top uses outside each slice pin
+(``reports/3_place_budgets.rpt``, SS, ideal clocks, placement parasitics),
+and the budgets were set at or above the worst slice in it and in the other
+placements of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slice ports
+     - Side
+     - Used by the top (ps)
+     - Budget (ps)
+     - Left to the slice (ps)
+   * - Snippet beats
+     - ``sn_tvalid``, ``sn_tdata``, ``sn_tkeep``, ``sn_tlast``, ``sn_poff``
+     - in
+     - 554
+     - 600
+     - 400
+   * - Snippet ready
+     - ``sn_tready``
+     - out
+     - 668
+     - 700
+     - 300
+   * - Commands
+     - ``cmd_valid``, ``cmd_kind``, ``cmd_slot``, ``cmd_first``,
+       ``cmd_close``, ``cmd_ignore``
+     - in
+     - 489
+     - 550
+     - 450
+   * - Command ready
+     - ``cmd_ready``
+     - out
+     - 584 to 735
+     - 750
+     - 250
+   * - Result ready
+     - ``res_ready``
+     - in
+     - 342 to 386
+     - 450
+     - 550
+   * - Results
+     - ``res_valid``, ``res_slot``, ``res_sum``, ``res_bytes``
+     - out
+     - 563 to 698
+     - 700
+     - 300
+
+The worst slice is ``u_slice2`` for the beats and commands, since the south
+row's wires are the longest. ``res_ready`` gets the smallest budget because
+it enables the result register through one gate inside the slice. The
+results budget has only 2 ps over the worst placement seen and is the first
+to watch when the top is routed. These figures come from a placement with
+ideal clocks, and the routed top has to confirm them.
+
+Power
+-----
+
+The static IR-drop limit is 2.5% per rail. A cell in a slice sees the drop
+in the top's grid down to the slice's M6 pins plus the drop inside the slice,
+so the two add, and the limit is split 1.0% for the slice and 1.5% for the
+top. At 0.63 V these are 6.3 mV and 9.45 mV. The macros are counted at
+1.5 mW per register file (12 mW per slice), 2 mW per flow-table way and
+3 mW for the export queue.
+
+The top's grid has M1 and M2 rails and M5 and M6 straps at 5.4 um in its own
+rows. M7 landing straps (0.544 um, one of each net every 5.4 um) cross the
+whole die and land on the slices' M6 pin straps with via arrays of 0.08 um
+cut pitch. An M8 and M9 mesh (1.6 um at 21.6 um) carries the current from
+bumps on a 43.2 um grid for each rail, and the top's supply pins are on M9.
+A first estimate gave 0.93% for the top's own cells alone. It is an
+estimate and not a sign-off figure, and the IR check of sign-off has not
+run on either level yet.
+
+Flops and clock buffers are LVT, because synthesis and layout read only the
+LVT sequential library and the clock tree takes LVT buffers. SLVT comes in
+only through repair and may reach 35% of the cells at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - SLVT share
+     - Source
+   * - Slice, ``MERGE_W`` = 32
+     - placement
+     - 5.3%
+     - r01
+   * - Slice, ``MERGE_W`` = 16
+     - routed
+     - 5.4% (2,538 of 47,279)
+     - ``reports/6_final_summary.rpt``
+   * - Top
+     - placement
+     - 2.7% (1,129 of 42,577)
+     - ``reports/3_place_summary.rpt``
+
+Clocks and resets
+-----------------
+
+``clk`` drives both levels. Each slice has its own tree (510 LVT buffers, 6
+levels, ``logs/4_1_cts.log``). The register files' clock pins are taken off
+the net while the tree is built, because the builder would give them a
+short tree of their own, and each file then gets a ``BUFx16f`` fed two
+levels above the leaf buffer nearest its pins. That puts the files on the
+register tree, close to the flops' arrival. The slice's Liberty view gives
+the tree's delay at its ``clk`` pin. At SS and a 20 ps input transition it
+is 107 to 145 ps (TT 80 to 107 ps, FF 65 to 86 ps), and the top will
+balance its own tree to it. The top's placed timing already takes each
+slice's clock pin 134 ps early with ideal clocks. The top's tree is not
+built yet.
+
+``ring_clk`` drives only the ring node and its side of the two handshakes.
+The configuration and the counter snapshots cross as four-phase handshakes
+through two-stage synchronizers while their data is held, and each crossing
+is bounded to one core cycle.
+
+Each domain has a reset synchronizer (asynchronous assertion, release after
+two edges), and every other flop uses the synchronized reset synchronously,
+so every functional flop can be a scan flop. The top has one reset
+synchronizer for each clock, each slice synchronizes ``rst_n`` itself, and the ring node
+passes each domain's reset to the other through a two-stage synchronizer.
+The reset wires from the pins are bounded to 1 ns. The minimum reset length
+and the power-up rule are in the interface specification.
+
+Test structures
+---------------
+
+Every functional flop is a scan flop except the first stage of each
+synchronizer and the reset synchronizers. Every register bank with a load
+enable sits behind an integrated clock gate whose test enable is
+``scan_en``, so every flop shifts. The ``shift`` mode holds ``scan_en`` at 1
+by case analysis and ``func`` holds it at 0.
+
+.. list-table:: Chains (``logs/3_2_scan_stitch.log`` of each level)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Left out
+   * - Slice k, ``scan_in[4k+3:4k]``
+     - ``clk``
+     - 2,501, 2,501, 2,501 and 2,502
+     - the two reset-synchronizer flops
+   * - Top, ``scan_in[19:16]``
+     - ``clk``
+     - 2,932 each
+     - the four reset-synchronizer flops and the first stages of the
+       ring node's six synchronizers
+   * - Top, ``scan_in[20]``
+     - ``ring_clk``
+     - 282
+     -
+
+The chains are cut into columns by placement and stitched after global
+placement, with both ends of every chain next to the scan pins. Each flop's
+SI takes the QN of the one before, and the data inverts at each flop. At
+the 10 ns shift clock the longest chain loads in 29.3 us.
+
+Late kit update
+---------------
+
+The update removes every cell with a drive below 1x (the xp-sized cells,
+fill and tap cells aside) and raises wire capacitance by 12% on M1 to M7. A
+build script writes the updated Liberty and extraction files from the
+installed kit. The ECO is a scripted stage on each signed database. It swaps
+each banned instance to the smallest allowed cell of the same function,
+rebuilds functions that have no such cell, legalizes only the changed cells,
+repairs timing with allowed cells and reroutes. The slice goes first and its
+new views feed the top's ECO. Outlines, pins and macro placement stay as
+signed. The counter band's density limit and the slack kept at sign-off are
+there for this step.

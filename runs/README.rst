@@ -1,0 +1,44 @@
+Runs
+====
+
+Every run that reached a stage worth recording, newest last. Slack is at SS
+(0.63 V, 100 C) with 5% derates, 30 ps setup uncertainty, scan flops and
+clock gates, ideal clocks before the clock tree. Figures that rest on the
+register files' typical-only timing view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um²)
+     - Record
+   * - r01
+     - ``ffx_slice``, ``MERGE_W`` = 32
+     - placement
+     - +0.005
+     - 0
+     - -0.011
+     - not routed
+     - not routed
+     - 53,066 (synthesis)
+     - 139.9 x 167.4 die, 47.0%
+     - ``r01_r02_sizing.rst``
+   * - r02
+     - ``ffx_slice``, ``MERGE_W`` = 16
+     - placement
+     - -0.023
+     - -0.043
+     - not read
+     - not routed
+     - not routed
+     - 39,274 (synthesis)
+     - 127.0 x 152.0 die, 48%
+     - ``r01_r02_sizing.rst``
