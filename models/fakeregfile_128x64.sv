@@ -19,9 +19,15 @@ module fakeregfile_128x64 (
       rdata_out <= memory[raddr_in];
   end
 
+  // Bit-wise write enables, in the form that synthesis front ends map to a
+  // memory with a per-bit enable rather than a read-modify-write.
   always_ff @(posedge wclk) begin
-    if (wen_in)
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    if (wen_in) begin
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        if (wmask_in[bit_index])
+          memory[waddr_in][bit_index] <= wdata_in[bit_index];
+      end
+    end
   end
 
 endmodule

@@ -21,8 +21,12 @@ module ffx_records (
   assign write_address = {rec_slot, rec_packet[2]};
 
   always_comb begin
-    write_mask = '0;
-    write_mask[16 * rec_packet[1:0] +: 16] = 16'hFFFF;
+    case (rec_packet[1:0])
+      2'd0: write_mask = 64'h0000_0000_0000_FFFF;
+      2'd1: write_mask = 64'h0000_0000_FFFF_0000;
+      2'd2: write_mask = 64'h0000_FFFF_0000_0000;
+      default: write_mask = 64'hFFFF_0000_0000_0000;
+    endcase
   end
 
   ffx_rf128x64 u_wlen (

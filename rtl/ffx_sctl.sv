@@ -237,7 +237,7 @@ module ffx_sctl
 
   // The checks are also held off by rst_n itself, because a reset that is low from power-up
   // leaves the synchronizer in its random state until the first clock edge.
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && !reset) begin
       command_deadline: assert (command_balance < 6'd32);
       command_overflow: assert (command_count_next <= 4'(COMMAND_DEPTH));

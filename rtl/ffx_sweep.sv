@@ -256,7 +256,7 @@ module ffx_sweep
   end
 
   // The last word of a snippet of 8 to 16 beats is written within SPACING + 7 cycles of its last beat.
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && !reset) begin
       merge_deadline: assert (!(write_valid && merged_last_group && merge_due[write_bank]) || merge_age[write_bank] <= 5'(SPACING + 7));
     end
