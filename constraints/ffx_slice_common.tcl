@@ -35,27 +35,28 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 
 # Partition budget
-# Every port is registered on both sides, and the top owns 400 ps of each
-# cycle outside the slice until the first top placement sets the split.
+# Every port is registered on both sides. The time outside each group is
+# what the first top placement used at the worst slice, rounded up, so the
+# slice keeps 250 to 450 ps from its pins to its flops.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Snippet beats
-set_input_delay {*}$outside -max 400 [get_ports {sn_tvalid sn_tdata* sn_tkeep* sn_tlast sn_poff*}]
+set_input_delay {*}$outside -max 600 [get_ports {sn_tvalid sn_tdata* sn_tkeep* sn_tlast sn_poff*}]
 set_input_delay {*}$outside -min 0 [get_ports {sn_tvalid sn_tdata* sn_tkeep* sn_tlast sn_poff*}]
-set_output_delay {*}$outside -max 400 [get_ports sn_tready]
+set_output_delay {*}$outside -max 700 [get_ports sn_tready]
 set_output_delay {*}$outside -min 0 [get_ports sn_tready]
 
 # Commands
-set_input_delay {*}$outside -max 400 [get_ports {cmd_valid cmd_kind cmd_slot* cmd_first cmd_close cmd_ignore}]
+set_input_delay {*}$outside -max 550 [get_ports {cmd_valid cmd_kind cmd_slot* cmd_first cmd_close cmd_ignore}]
 set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_kind cmd_slot* cmd_first cmd_close cmd_ignore}]
-set_output_delay {*}$outside -max 400 [get_ports cmd_ready]
+set_output_delay {*}$outside -max 750 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
 # Results
-set_input_delay {*}$outside -max 400 [get_ports res_ready]
+set_input_delay {*}$outside -max 450 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
-set_output_delay {*}$outside -max 400 [get_ports {res_valid res_slot* res_sum* res_bytes*}]
+set_output_delay {*}$outside -max 700 [get_ports {res_valid res_slot* res_sum* res_bytes*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_slot* res_sum* res_bytes*}]
 
 # Scan

@@ -7,11 +7,35 @@ synth = "build/ffx_slice/1_synth.v"
 def = "build/ffx_slice/6_final.def"
 gds = "build/ffx_slice/6_final.gds"
 
-# Partition budget: the top owns 0.40 ns of each cycle outside the slice,
-# until the first top placement sets the split.
+# Partition budgets: the time outside the slice at each group of pins, from
+# the first top placement; scan pins keep the starting 0.40 ns.
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sn_tready"
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "sn_*"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "cmd_ready"
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "cmd_*"
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "res_ready"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "*"
