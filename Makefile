@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci ci-slice synth-slice synth-top floorplan-slice place-slice images-slice \
+.PHONY: all ci signoff ci-slice synth-slice synth-top floorplan-slice place-slice images-slice \
 	cts-slice route-slice final-slice views-slice \
 	check-floorplan-slice check-floorplan-broken equivalence-slice early-slice clean-slice FORCE
 
@@ -176,7 +176,14 @@ early-slice: $(SLICE_BUILD)/3_place.odb
 ci-slice: $(SLICE_BUILD)/3_place.odb
 	$(MAKE) check-floorplan-slice check-floorplan-broken equivalence-slice images-slice
 
-ci: ci-slice
+# Checks of every landing (README, "Testing")
+ci:
+	scripts/ci.sh
+
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level and the project's own checks. Its failures are the next work.
+signoff: views-slice images-slice final-top images-top
+	scripts/signoff.sh
 
 # Top, synthesized with the slices as black boxes
 TOP := ffx_top

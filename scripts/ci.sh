@@ -1,0 +1,53 @@
+#!/bin/bash
+# Checks of every landing. Each step runs even when an earlier one failed,
+# and the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs="${CI_JOBS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/${name}.log"
+    local start=$SECONDS
+    echo "== ${name}"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of ${log}:"
+        tail -15 "$log" | sed 's/^/   | /'
+    fi
+    grep -E '^SIGNOFF ' "$log" | sed 's/^/   /' || true
+}
+
+mkdir -p build/ci
+
+# Function at both levels
+step slice_function signoff run signoff/ffx_slice.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_slice_function
+step top_function signoff run signoff/ffx_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_top_function
+
+# The slice through global placement, its floorplan checks and the proof
+step slice_flow make THREADS="$jobs" ci-slice
+
+# Constraints before routing
+step slice_early signoff run signoff/ffx_slice.toml --early build/ffx_slice/3_place.def -j "$jobs" --out build/signoff/ci_slice_early
+step top_synthesis make THREADS="$jobs" synth-top
+step top_early signoff run signoff/ffx_top.toml --early build/ffx_top/1_synth.v -j "$jobs" --out build/signoff/ci_top_early
+
+# Four-state runs after reset
+step slice_xcheck tests/xcheck/run_slice.sh
+step top_xcheck tests/xcheck/run_top.sh
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,41 @@
+#!/bin/bash
+# Sign-off of every level, slice first, then the project's own checks.
+# Each run has its own output folder, and the last line counts the steps.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs="${SIGNOFF_JOBS:-4}"
+passed=0
+failed=0
+
+step() {
+    local name="$1"
+    shift
+    local log="build/signoff_logs/${name}.log"
+    echo "== ${name}"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass"
+    else
+        failed=$((failed + 1))
+        echo "   FAIL, see ${log}"
+    fi
+    grep -E '^(SIGNOFF|FAIL|ERROR) ' "$log" | sed 's/^/   /' || true
+}
+
+mkdir -p build/signoff_logs
+
+# The command's verdict: only SIGNOFF PASS signs a level off.
+step slice_signoff signoff run signoff/ffx_slice.toml -j "$jobs" --out build/signoff/ffx_slice
+step top_signoff signoff run signoff/ffx_top.toml -j "$jobs" --out build/signoff/ffx_top
+
+# Own checks of what the command doesn't measure
+step slice_floorplan make check-floorplan-slice CHECK_STAGE=6_final
+step slice_xcheck tests/xcheck/run_slice.sh
+step top_xcheck tests/xcheck/run_top.sh
+
+echo "signoff: ${passed} passed, ${failed} failed"
+for level in ffx_slice ffx_top; do
+    tail -1 "build/signoff/${level}/report.txt" 2>/dev/null || true
+done
+[ "$failed" -eq 0 ]
