@@ -42,3 +42,36 @@ register files' typical-only timing view are estimates.
      - 39,274 (synthesis)
      - 127.0 x 152.0 die, 48%
      - ``r01_r02_sizing.rst``
+   * - r03
+     - ``ffx_top``
+     - placement
+     - +0.101
+     - 0
+     - not read
+     - 0 (trial global route)
+     - not routed
+     - 31,768 (synthesis)
+     - 268.2 x 429.0 die
+     - ``r03_top_placement.rst``
+   * - r04
+     - ``ffx_slice``
+     - GDS, full sign-off
+     - +0.069
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 47,964 placed
+     - 127.0 x 152.0 die, 50.7%
+     - ``r04_slice_signoff.rst``
+   * - r05
+     - ``ffx_top``
+     - GDS
+     - +0.098
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 47,765 placed
+     - 268.2 x 429.0 die
+     - ``r05_top_routed.rst``
