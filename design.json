@@ -68,6 +68,7 @@
       "+test=idle",
       "+test=collide",
       "+test=scanner",
+      "+test=slots",
       "+test=ring",
       "+test=abort",
       "+test=resets",

@@ -42,6 +42,7 @@
       "+test=offsets",
       "+test=saturate",
       "+test=stale",
+      "+test=bins",
       "+test=backpressure",
       "+test=reset",
       "+test=random +seed=1",

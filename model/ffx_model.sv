@@ -374,6 +374,15 @@ package ffx_model;
         end
         open_flows = still_open;
       end
+      // untracked buffer entries past the timeout
+      if (timeout_rounds() != 0) begin
+        buffered kept [$];
+        foreach (untracked_buffer[index]) begin
+          if (now - untracked_buffer[index].seen <= late_gap())
+            kept.push_back(untracked_buffer[index]);
+        end
+        untracked_buffer = kept;
+      end
       foreach (table_ways[set_index, way]) begin
         entry way_entry = table_ways[set_index][way];
         if (way_entry.vague) begin

@@ -23,7 +23,8 @@ module ffx_slice_tb;
     CONTENT_HIGH_FIRST,
     CONTENT_FIXED,
     CONTENT_SWEEP,
-    CONTENT_MIXED
+    CONTENT_MIXED,
+    CONTENT_SLOT_BIN
   } content_e;
 
   typedef enum int {
@@ -145,6 +146,7 @@ module ffx_slice_tb;
   int       continue_percent;
   int       idle_every;
   int       idle_follow_percent;
+  int       idle_count;
   ready_e   ready_mode;
   bit       rate_check;
   logic [7:0] fixed_bin;
@@ -176,6 +178,8 @@ module ffx_slice_tb;
   slot_state_e planned_state [SLOTS];
   int planned_packets [SLOTS];
   int planned_window [SLOTS];
+  logic [7:0] slot_value [SLOTS];
+  int next_value;
   int previous_slot;
   int previous_beats;
   int snippets_since_idle;
@@ -246,6 +250,7 @@ module ffx_slice_tb;
     continue_percent = 60;
     idle_every = 0;
     idle_follow_percent = 0;
+    idle_count = 1;
     ready_mode = READY_HIGH;
     rate_check = 1'b0;
     fixed_bin = 8'h00;
@@ -378,6 +383,11 @@ module ffx_slice_tb;
           snippets_since_idle = 0;
         end
       end
+      for (int extra = 1; extra < idle_count && snippets_since_idle == 0; extra++) begin
+        open_slot = random_slot(SLOT_OPEN);
+        if (open_slot >= 0)
+          plan_idle_close(4'(open_slot), snippet.index - 1);
+      end
     end
 
     // Snippet command
@@ -400,10 +410,19 @@ module ffx_slice_tb;
         planned_window[slot] = pick(window_min, window_max);
         planned_packets[slot] = 0;
         command.fields.first = 1'b1;
+        if (content_mode == CONTENT_SLOT_BIN) begin
+          slot_value[slot] = 8'(next_value);
+          planned_window[slot] = 1 + int'(slot_value[slot][6:4]);
+          next_value++;
+        end
       end else begin
         command.fields.first = 1'b0;
       end
       planned_packets[slot]++;
+      if (content_mode == CONTENT_SLOT_BIN) begin
+        for (int beat = 0; beat < snippet.beats; beat++)
+          snippet.data[beat] = {8{slot_value[slot]}};
+      end
       command.fields.kind = CMD_SNIPPET;
       command.fields.slot = 4'(slot);
       command.fields.ignore = 1'b0;
@@ -538,6 +557,10 @@ module ffx_slice_tb;
       reset_edge = -1;
 
       // Synchronizer release
+      if (release_edge >= 0 && cycle <= release_edge + longint'(RELEASE_EDGES)
+          && (sn_tready || cmd_ready || res_valid))
+        fail($sformatf("port active %0d edges after rst_n rose: sn_tready %b cmd_ready %b res_valid %b",
+                       cycle - release_edge, sn_tready, cmd_ready, res_valid));
       if (release_edge >= 0 && cycle <= release_edge + longint'(RELEASE_EDGES)) begin
         if (beat_fire || command_fire || seen_res_valid)
           fail("transfer before the reset was released");
@@ -822,6 +845,20 @@ module ffx_slice_tb;
     phase_snippets = 80;
     run_phase();
     drain();
+
+    // Runs of three idle closes between short snippets. Their commands come after the sweep
+    // needs them, which may hold the next snippet back, so the rate is not checked here.
+    beats_min = 1;
+    beats_max = 3;
+    idle_every = 2;
+    idle_follow_percent = 0;
+    idle_count = 3;
+    ignore_percent = 0;
+    timing_mode = TIMING_LATEST;
+    rate_check = 1'b0;
+    phase_snippets = 120;
+    run_phase();
+    drain();
     if (deadline_probes < 10)
       fail($sformatf("only %0d idle closes right after a snippet of their slot", deadline_probes));
   endtask
@@ -869,6 +906,26 @@ module ffx_slice_tb;
     content_mode = CONTENT_SWEEP;
     phase_snippets = 60;
     run_phase();
+    drain();
+  endtask
+
+  // Every byte value fills whole 16-beat snippets of its own flow, in both count banks, and
+  // the value's high bits set the window, so a bin ends at 128 to 1024.
+  task automatic test_bins();
+    beats_min = 16;
+    beats_max = 16;
+    content_mode = CONTENT_SLOT_BIN;
+    same_slot_percent = 100;
+    rate_check = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      next_value = 0;
+      phase_snippets = 16 * 2 * 36;
+      run_phase(1'b0);
+      ignore_percent = 100;
+      phase_snippets = 1;
+      run_phase(1'b0);
+      ignore_percent = 0;
+    end
     drain();
   endtask
 
@@ -976,6 +1033,7 @@ module ffx_slice_tb;
     phase_snippets = 0;
     next_index = 0;
     offset_turn = 0;
+    next_value = 0;
     previous_beats = 0;
     snippets_since_idle = 0;
     first_beat_edge = -1;
@@ -1020,6 +1078,7 @@ module ffx_slice_tb;
       "offsets":      test_offsets();
       "saturate":     test_saturate();
       "stale":        test_stale();
+      "bins":         test_bins();
       "backpressure": test_backpressure();
       "reset":        test_reset();
       "random":       test_random();

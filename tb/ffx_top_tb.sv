@@ -849,6 +849,25 @@ module ffx_top_tb;
     $display("FIGURE beats_per_kcycle %0d", slowest);
     if (slowest < 1000)
       fail($sformatf("slowest channel takes %0d beats per 1000 cycles", slowest));
+
+    // 8-beat snippets, SPACING cycles each
+    wait_cycles(64);
+    foreach (beats_taken[channel]) begin
+      beats_taken[channel] = 0;
+      first_beat_cycle[channel] = -1;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      schedule_flows(channel, 800, 6, 8, 8, 0);
+    wait_channels_idle();
+    foreach (beats_taken[channel]) begin
+      longint span = last_beat_cycle[channel] - first_beat_cycle[channel] + 1;
+      longint limit = SPACING * (beats_taken[channel] / 8 - 1) + 8 + RATE_SLACK;
+      $display("channel %0d: %0d beats of 8-beat snippets in %0d cycles", channel,
+               beats_taken[channel], span);
+      if (span > limit)
+        fail($sformatf("channel %0d takes %0d cycles for 8-beat snippets, at most %0d", channel,
+                       span, limit));
+    end
     drain(3000);
     check_counters();
   endtask
@@ -1058,56 +1077,67 @@ module ffx_top_tb;
 
   // One step of the scanner sweep. It starts with a core reset, so that the scanner and the
   // slots are the same in every step. Each offset counts from the last packet before the race.
-  task automatic scanner_step(longint offsets [3], output longint delays [3],
-                              output bit after [3]);
+  // The cases run on channels rotated by shift, behind a number of idle flows that take the
+  // first slots of each case's slice.
+  task automatic scanner_step(longint offsets [3], int shift, int holders,
+                              output longint delays [3], output bit after [3]);
     int set_index = take_set();
     logic [31:0] idle_hash = new_hash(set_index);
     logic [31:0] busy_hash = new_hash(set_index);
     logic [31:0] late_hash = new_hash(set_index);
     logic [31:0] hit_hash = new_hash(take_set());
     logic [31:0] window_hash = new_hash(take_set());
+    int lanes [3];
     bit racing = offsets[0] >= 0;
+    longint lead = longint'(SPACING * holders);
     longint start;
     snippet race;
+    foreach (lanes[index])
+      lanes[index] = (index + shift) % CHANNELS;
     core_reset_pulse(RESET_MIN_NS, 1'b1);
     wait_core_ready();
-    start = core_release + model.resend_late + 40;
-    for (int channel = 0; channel < 3; channel++)
-      send_at(channel, make_snippet(channel, new_hash(take_set()), 40'd16, 8), start - 40);
+    start = core_release + model.resend_late + 40 + lead;
+    foreach (lanes[index]) begin
+      send_at(lanes[index], make_snippet(lanes[index], new_hash(take_set()), 40'd16, 8),
+              start - 40 - lead);
+      for (int holder = 0; holder < holders; holder++)
+        send_at(lanes[index], make_snippet(lanes[index], new_hash(take_set()), 40'd16, 8),
+                start - lead - 24 + longint'(SPACING * holder));
+    end
 
     // new flow after an idle close
-    send_at(0, make_snippet(0, idle_hash, 40'd16, 8), start);
+    send_at(lanes[0], make_snippet(lanes[0], idle_hash, 40'd16, 8), start);
     for (int packet = 0; packet < 2; packet++) begin
       longint busy_start = start + SPACING + 100 * packet;
       if (racing && busy_start > start + offsets[0] - SPACING
           && busy_start < start + offsets[0] + SPACING)
         busy_start += 2 * SPACING;
-      send_at(0, make_snippet(0, busy_hash, 40'(32 + 160 * packet), 8), busy_start);
+      send_at(lanes[0], make_snippet(lanes[0], busy_hash, 40'(32 + 160 * packet), 8), busy_start);
     end
     if (racing) begin
-      race = make_snippet(0, late_hash, 40'd48, 8);
+      race = make_snippet(lanes[0], late_hash, 40'd48, 8);
       race.race = 1;
-      send_at(0, race, start + offsets[0]);
+      send_at(lanes[0], race, start + offsets[0]);
       for (int packet = 1; packet < 3; packet++)
-        send_at(0, make_snippet(0, late_hash, 40'(48 + 160 * packet), 8),
+        send_at(lanes[0], make_snippet(lanes[0], late_hash, 40'(48 + 160 * packet), 8),
                 start + offsets[0] + 40 * packet);
     end
 
     // hit against the idle close
-    send_at(1, make_snippet(1, hit_hash, 40'd16, 8), start);
+    send_at(lanes[1], make_snippet(lanes[1], hit_hash, 40'd16, 8), start);
     if (racing) begin
-      race = make_snippet(1, hit_hash, 40'd176, 8);
+      race = make_snippet(lanes[1], hit_hash, 40'd176, 8);
       race.race = 1;
-      send_at(1, race, start + offsets[1]);
+      send_at(lanes[1], race, start + offsets[1]);
     end
 
     // window-closing hit against the idle close
-    send_at(2, make_snippet(2, window_hash, 40'd16, 8), start - SPACING);
-    send_at(2, make_snippet(2, window_hash, 40'd176, 8), start);
+    send_at(lanes[2], make_snippet(lanes[2], window_hash, 40'd16, 8), start - SPACING);
+    send_at(lanes[2], make_snippet(lanes[2], window_hash, 40'd176, 8), start);
     if (racing) begin
-      race = make_snippet(2, window_hash, 40'd336, 8);
+      race = make_snippet(lanes[2], window_hash, 40'd336, 8);
       race.race = 1;
-      send_at(2, race, start + offsets[2]);
+      send_at(lanes[2], race, start + offsets[2]);
     end
 
     sort_pending();
@@ -1121,13 +1151,13 @@ module ffx_top_tb;
     after[2] = record_count.exists(window_hash) && record_count[window_hash] == 2;
     foreach (delays[index]) begin
       if (delays[index] < 0)
-        fail($sformatf("no record of the flow on channel %0d", index));
+        fail($sformatf("no record of the flow on channel %0d", lanes[index]));
     end
   endtask
 
   // Races against the idle close. A search finds, for each case, the first offset at which the
   // race comes after the close, and the race then moves over that point one cycle at a time.
-  task automatic test_scanner();
+  task automatic scanner_search(int shift, int holders);
     string cases [3] = '{"new flow in the closed way", "hit", "window-closing hit"};
     longint offsets [3];
     longint delays [3];
@@ -1136,21 +1166,18 @@ module ffx_top_tb;
     longint late [3];
     bit after [3];
     int after_count [3];
-    configure(REG_TIMEOUT, 32'd4);
-    configure(REG_WINDOW, 32'd3);
-    settle();
     offsets = '{-1, -1, -1};
-    scanner_step(offsets, calibrated, after);
+    scanner_step(offsets, shift, holders, calibrated, after);
     foreach (calibrated[index]) begin
-      $display("%s: idle record %0d cycles after the last packet", cases[index],
-               calibrated[index]);
+      $display("%s on channel %0d: idle record %0d cycles after the last packet", cases[index],
+               (index + shift) % CHANNELS, calibrated[index]);
       early[index] = 0;
       late[index] = calibrated[index] + 8;
     end
     while (late[0] - early[0] > 1 || late[1] - early[1] > 1 || late[2] - early[2] > 1) begin
       foreach (offsets[index])
         offsets[index] = (early[index] + late[index]) / 2;
-      scanner_step(offsets, delays, after);
+      scanner_step(offsets, shift, holders, delays, after);
       foreach (offsets[index]) begin
         if (late[index] - early[index] <= 1)
           continue;
@@ -1160,16 +1187,25 @@ module ffx_top_tb;
           early[index] = offsets[index];
       end
     end
-    for (int shift = -4; shift <= 7; shift++) begin
+    for (int step = -4; step <= 7; step++) begin
       foreach (offsets[index])
-        offsets[index] = late[index] + longint'(shift);
-      scanner_step(offsets, delays, after);
+        offsets[index] = late[index] + longint'(step);
+      scanner_step(offsets, shift, holders, delays, after);
       foreach (after[index])
         after_count[index] += after[index];
     end
     foreach (cases[index])
       $display("%s: first race after the close at %0d cycles, 12 steps from %0d, %0d after",
                cases[index], late[index], late[index] - 4, after_count[index]);
+  endtask
+
+  // The second search puts the hit case on channel 0 and every case behind six idle flows.
+  task automatic test_scanner();
+    configure(REG_TIMEOUT, 32'd4);
+    configure(REG_WINDOW, 32'd3);
+    settle();
+    scanner_search(0, 0);
+    scanner_search(3, 6);
     drain(2000);
     check_counters();
   endtask
@@ -1191,6 +1227,94 @@ module ffx_top_tb;
       end
     end
   endfunction
+
+  // Busy and idle flows take turns over all 16 slots of every slice, so that each idle flow
+  // sits between busy ones and each busy flow between idle ones. A busy flow is hit every
+  // 256 cycles, well inside the timeout. The hits come at half the channel rate, because the
+  // slices miss their merge deadline when idle closes meet back-to-back snippets. That miss
+  // is listed, and +busy_spacing=1 sends the hits at the full rate to show it.
+  task automatic neighbour_ages(int busy_parity);
+    logic [31:0] hashes [CHANNELS][SLICE_SLOTS];
+    logic [39:0] arrival [CHANNELS][SLICE_SLOTS];
+    longint busy_start = cycle + SPACING * SLICE_SLOTS + 64;
+    int busy_spacing = 2;
+    void'($value$plusargs("busy_spacing=%d", busy_spacing));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int index = 0; index < SLICE_SLOTS; index++) begin
+        hashes[channel][index] = new_hash(take_set());
+        arrival[channel][index] = 40'(16 * $urandom_range(100, 1));
+        send(channel, make_snippet(channel, hashes[channel][index], arrival[channel][index], 8));
+      end
+    end
+    for (int packet = 1; packet < 8; packet++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int index = busy_parity; index < SLICE_SLOTS; index += 2) begin
+          arrival[channel][index] += 40'(16 * $urandom_range(400, 1));
+          send_at(channel, make_snippet(channel, hashes[channel][index],
+                                        arrival[channel][index], 8),
+                  busy_start + busy_spacing * SPACING * ((packet - 1) * SLICE_SLOTS / 2 + index / 2));
+        end
+      end
+    end
+    drain(3000);
+  endtask
+
+  // Ten flows of one packet go idle on every channel while six more send runs of 1 to 3
+  // beats back to back. The lookups run ahead of the slices, and the idle closes land
+  // between them, until the command queues fill.
+  task automatic short_bursts();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      flow_plan plans [$];
+      for (int flow_index = 0; flow_index < 10; flow_index++)
+        send(channel, make_snippet(channel, new_hash(take_set()), 40'd16, 8));
+      for (int flow_index = 0; flow_index < 6; flow_index++)
+        plans.push_back(new_plan(channel, 8, 1, 3));
+      for (int packet = 0; packet < 8; packet++) begin
+        foreach (plans[member])
+          send(channel, plan_snippet(plans[member]));
+      end
+    end
+    drain(3000);
+  endtask
+
+  // Eight untracked flows fill the buffer and are left to expire. Eight more then take their
+  // places and are seen again, which must not count them a second time.
+  task automatic buffer_turnover();
+    for (int generation = 0; generation < 2; generation++) begin
+      int set_index = take_set();
+      int holder_channel = generation;
+      logic [31:0] holders [2];
+      logic [31:0] untracked [8];
+      foreach (holders[index]) begin
+        holders[index] = new_hash(set_index);
+        send(holder_channel, make_snippet(holder_channel, holders[index], 40'd16, 8));
+      end
+      wait_channels_idle();
+      wait_cycles(40);
+      foreach (untracked[index]) begin
+        untracked[index] = new_hash(set_index);
+        send(index % CHANNELS, make_snippet(index % CHANNELS, untracked[index], 40'd16, 8));
+      end
+      wait_channels_idle();
+      wait_cycles(40);
+      foreach (untracked[index])
+        send(index % CHANNELS, make_snippet(index % CHANNELS, untracked[index], 40'd800, 8));
+      wait_channels_idle();
+      wait_cycles(model.late_gap() + 40);
+    end
+    drain(2000);
+  endtask
+
+  task automatic test_slots();
+    ready_percent = 95;
+    configure(REG_TIMEOUT, 32'd8);
+    settle();
+    neighbour_ages(0);
+    neighbour_ages(1);
+    short_bursts();
+    buffer_turnover();
+    check_counters();
+  endtask
 
   task automatic test_ring();
     logic [31:0] value;
@@ -1496,6 +1620,7 @@ module ffx_top_tb;
       "idle": test_idle();
       "collide": test_collide();
       "scanner": test_scanner();
+      "slots": test_slots();
       "ring": test_ring();
       "abort": test_abort();
       "resets": test_resets();
