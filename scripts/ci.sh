@@ -45,6 +45,25 @@ step top_early signoff run signoff/ffx_top.toml --early build/ffx_top/1_synth.v 
 step slice_xcheck tests/xcheck/run_slice.sh
 step top_xcheck tests/xcheck/run_top.sh
 
+# Listed misses: each must still fail and stand in signoff/pending under its
+# own name. One that passes has a stale row, which fails the landing.
+for miss in tests/misses/*.sh; do
+    name=$(basename "$miss" .sh)
+    log="build/ci/miss_${name}.log"
+    echo "== miss ${name}"
+    if ! grep -q "^${name} " signoff/pending; then
+        failed=$((failed + 1))
+        failures+=("miss_${name}")
+        echo "   FAIL: not listed in signoff/pending"
+    elif "$miss" > "$log" 2>&1; then
+        failed=$((failed + 1))
+        failures+=("miss_${name}")
+        echo "   FAIL: it passes now, so its row in signoff/pending must go"
+    else
+        echo "   listed miss, still failing as listed"
+    fi
+done
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
