@@ -46,7 +46,16 @@ The slices' timing view first gave ``rst_n`` a setup arc, which the top's
 constrained-endpoint check took as unconstrained and which stopped the flow
 at scan stitching. The view writer now gives it a recovery arc.
 
-Sign-off failed only on static IR drop: 2.40% on VDD and 2.38% on VSS
+Sign-off figures: setup +98.1 ps at SS, hold +4.8 ps at FF, clock latency
+318 ps and skew 39 ps, coverage 99.5% of lines and 98.8% of branches, power
+41.9 mW for the top's own cells on the workload, DRC and LVS clean. The run
+took 107 minutes, most of it in DRC and the mutation check.
+
+The levels check failed because the slice's own sign-off ran at the same
+time and its report was not yet there when the top's run started; run alone
+afterwards, on the same GDS, it passes.
+
+Apart from those, sign-off failed only on static IR drop: 2.40% on VDD and 2.38% on VSS
 against the top's 1.5%, worst at the wire-length record file
 (``u_records.u_wlen.u_macro``, 125.98, 411.17). A map of the drop in 27 um
 tiles shows it grows from about 3 mV at the south of the north strip to
