@@ -75,3 +75,14 @@ register files' typical-only timing view are estimates.
      - 47,765 placed
      - 268.2 x 429.0 die
      - ``r05_top_routed.rst``
+   * - r06
+     - both
+     - mutation check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not applicable
+     - not applicable
+     - ``r06_mutants.rst``
