@@ -69,6 +69,7 @@
       "+test=collide",
       "+test=scanner",
       "+test=slots",
+      "+test=slots +busy_spacing=1",
       "+test=ring",
       "+test=abort",
       "+test=resets",

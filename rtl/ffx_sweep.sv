@@ -1,8 +1,8 @@
 // Merge engine. Commands are served one at a time in order. A counted snippet gets a sweep
 // of SPACING groups, in which each group reads one word from each of its macros, adds the
 // group's frozen counters in the next cycle and writes the sums back in the one after. An ignored
-// snippet only clears its count bank, and an idle close waits in a holding register until
-// the sweep in progress has been issued, then rides the next issue slot to the reduction.
+// snippet only clears its count bank. Idle closes wait in a queue of their own and ride
+// issue slots to the reduction, never a sweep's last group, so they don't hold up the sweeps.
 module ffx_sweep
   import ffx_pkg::*;
 (
@@ -62,22 +62,39 @@ module ffx_sweep
   logic                  issue_bank;
   logic                  issue_idle;
   logic [3:0]            issue_idle_slot;
-  logic                  pending_idle;
-  logic [3:0]            pending_slot;
+
+  // idle close queue
+  localparam int IDLE_DEPTH = SLICE_SLOTS;
+
+  logic [3:0] idle_slots [IDLE_DEPTH];
+  logic [3:0] idle_read;
+  logic [3:0] idle_write;
+  logic [4:0] idle_count;
+  logic [4:0] idle_early;
+  logic [3:0] idle_head;
+
+  assign idle_head = idle_slots[idle_read];
 
   logic continuing;
   logic head_snippet;
   logic start;
   logic ignore_now;
+  logic ride;
   logic attach;
   logic idle_pop;
 
+  // An idle close that came before the sweep in flight may ride any of its groups but the
+  // last. One that came after it must wait for that sweep's result when the sweep closes, and
+  // for its stored sums when the sweep merges the same slot. idle_early counts the first kind.
+  // A sweep starts only when the idle closes ahead of it fit into its groups before the last,
+  // so that results leave in command order.
   assign continuing = issue_valid && issue_group != LAST_GROUP;
   assign head_snippet = head_valid && head_kind == CMD_SNIPPET;
-  assign start = head_snippet && !head_ignore && snippet_ready && !continuing;
+  assign start = head_snippet && !head_ignore && snippet_ready && !continuing && idle_count < 5'(GROUPS);
   assign ignore_now = head_snippet && head_ignore && snippet_ready;
-  assign attach = pending_idle && !continuing;
-  assign idle_pop = head_valid && head_kind == CMD_IDLE_CLOSE && (!pending_idle || attach);
+  assign ride = !continuing || (issue_group != LAST_GROUP - 1'b1 && (idle_early != '0 || (!issue_close && issue_slot != idle_head)));
+  assign attach = idle_count != '0 && ride;
+  assign idle_pop = head_valid && head_kind == CMD_IDLE_CLOSE && idle_count != 5'(IDLE_DEPTH);
   assign head_pop = start || ignore_now || idle_pop;
 
   always_comb begin
@@ -103,7 +120,10 @@ module ffx_sweep
       sweep_bank <= 1'b0;
       issue_valid <= 1'b0;
       issue_idle <= 1'b0;
-      pending_idle <= 1'b0;
+      idle_read <= '0;
+      idle_write <= '0;
+      idle_count <= '0;
+      idle_early <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++)
         frozen[bank] <= (frozen[bank] || (bank_done && count_bank == 1'(bank))) && !((start || ignore_now) && sweep_bank == 1'(bank));
@@ -111,7 +131,15 @@ module ffx_sweep
         sweep_bank <= !sweep_bank;
       issue_valid <= start || continuing;
       issue_idle <= attach;
-      pending_idle <= idle_pop || (pending_idle && !attach);
+      if (idle_pop)
+        idle_write <= idle_write + 1'b1;
+      if (attach)
+        idle_read <= idle_read + 1'b1;
+      idle_count <= idle_count + 5'(idle_pop) - 5'(attach);
+      if (start)
+        idle_early <= idle_count - 5'(attach);
+      else if (attach && idle_early != '0)
+        idle_early <= idle_early - 1'b1;
     end
     if (start) begin
       issue_group <= '0;
@@ -123,8 +151,8 @@ module ffx_sweep
       issue_group <= issue_group + 1'b1;
     end
     if (idle_pop)
-      pending_slot <= head_slot;
-    issue_idle_slot <= pending_slot;
+      idle_slots[idle_write] <= head_slot;
+    issue_idle_slot <= idle_head;
   end
 
   // merge stage

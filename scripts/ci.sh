@@ -47,6 +47,7 @@ step top_xcheck tests/xcheck/run_top.sh
 
 # Listed misses: each must still fail and stand in signoff/pending under its
 # own name. One that passes has a stale row, which fails the landing.
+shopt -s nullglob
 for miss in tests/misses/*.sh; do
     name=$(basename "$miss" .sh)
     log="build/ci/miss_${name}.log"

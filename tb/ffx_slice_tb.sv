@@ -861,6 +861,23 @@ module ffx_slice_tb;
     drain();
     if (deadline_probes < 10)
       fail($sformatf("only %0d idle closes right after a snippet of their slot", deadline_probes));
+
+    // Runs of four idle closes between back-to-back 8-beat snippets, with the commands early.
+    // The snippets must keep their rate, and every merge its deadline.
+    beats_min = 8;
+    beats_max = 8;
+    window_min = 8;
+    window_max = 8;
+    continue_percent = 20;
+    same_slot_percent = 0;
+    idle_every = 3;
+    idle_count = 4;
+    idle_follow_percent = 0;
+    timing_mode = TIMING_EARLY;
+    rate_check = 1'b1;
+    phase_snippets = 300;
+    run_phase();
+    drain();
   endtask
 
   task automatic test_offsets();
