@@ -24,10 +24,11 @@ set_dont_use [concat $dont_use_cells *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*]
 # not those whose pin meets a flop directly, so all of them get one here,
 # ahead of the repairs that size them.
 # The setup margin keeps the 30 ps that the kit update will need, with some
-# room for what routing takes. The small hold margin covers the step from
-# estimated to extracted wires.
+# room for what routing takes. The hold margin covers the step from
+# estimated to extracted wires, and the few ps that hold inside the slice
+# can lose in the top's flat timing.
 set setup_margin 40
-set hold_margin 2
+set hold_margin 8
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -40,11 +40,11 @@ repair_antennas -jumper_only
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 # Repair
-# Hold is repaired to just under zero here. At a margin of zero or more the
-# repair also pads ends that meet hold narrowly against crosstalk, which
-# sign-off does not time, and that took about 700 buffers.
+# Hold keeps a margin here for the top's flat timing. The repair then also
+# pads ends that meet hold narrowly against crosstalk, which sign-off does
+# not time, at a cost of several hundred buffers.
 set setup_margin 40
-set hold_margin -0.1
+set hold_margin 6
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
