@@ -40,10 +40,14 @@ set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2 after scan, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2 after scan, core %.3f x %.3f um at %.0f%%" \
+    $cell_area $core_width $core_height [expr {100 * $core_utilization}]]
+
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.3f" \
+    $die_width $die_height $core_width $core_height [expr {$cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

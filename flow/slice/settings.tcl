@@ -8,6 +8,11 @@ set dont_use_cells {DFFHQx4_* DFFLQx4_* DHL* DLL*}
 # Floorplan
 set core_utilization 0.46
 set core_aspect 1.2
+
+# The outline stays at the size that the first full build derived from
+# 46% utilization, because the top's floorplan, grid and bumps are built
+# on it. The floorplan reports the utilization that results.
+set die_size {127.008 152.010}
 set core_margin 1.08
 set macro_halo 1.08
 set macro_back_gap 2.16
