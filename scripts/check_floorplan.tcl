@@ -40,7 +40,7 @@ set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
