@@ -1,0 +1,43 @@
+# Flat timing of the top with every slice copy from the slice's own netlist and parasitics
+
+# Included ahead of the Makefile's own rules, so the default goal is left
+# to the Makefile.
+flat_default_goal := $(.DEFAULT_GOAL)
+
+FLAT_OUT ?= build/flat_timing
+FLAT_BROKEN := $(FLAT_OUT)/broken
+FLAT_STEP = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tools/layout/flat_timing.sh
+
+.PHONY: flat-timing flat-timing-broken
+
+# It reads the final netlists and SPEF of both levels as they stand and does
+# not rebuild them. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_NETLIST and
+# FLAT_SLICE_SPEF on the command line take other files.
+flat-timing:
+	FLAT_OUT=$(FLAT_OUT) $(FLAT_STEP)
+
+# The check must fail on a slice copy without parasitics, on a clock period
+# that the design cannot meet and on an SDC line that names no object. Each
+# case runs in func mode at SS alone.
+flat-timing-broken:
+	@mkdir -p $(FLAT_BROKEN)
+	if FLAT_OUT=$(FLAT_BROKEN)/missing_spef FLAT_MODES=func FLAT_CORNERS=SS FLAT_SPEF_COPIES="u_slice0 u_slice1 u_slice3" \
+	  $(FLAT_STEP) > $(FLAT_BROKEN)/missing_spef.log 2>&1; then \
+	  echo "flat_timing passed with u_slice2 left without parasitics"; exit 1; fi
+	grep -E '^result .* reasons [a-z,]*parasitics' $(FLAT_BROKEN)/missing_spef/func_SS.rpt
+	grep -m3 '^u_slice2/.*MISSING' $(FLAT_BROKEN)/missing_spef/func_SS.rpt
+	sed 's/^set clock_period 1000$$/set clock_period 800/' constraints/ffx_top_func.sdc > $(FLAT_BROKEN)/short_period.sdc
+	! cmp -s constraints/ffx_top_func.sdc $(FLAT_BROKEN)/short_period.sdc
+	if FLAT_OUT=$(FLAT_BROKEN)/short_period FLAT_MODES=func FLAT_CORNERS=SS FLAT_FUNC_SDC=$(FLAT_BROKEN)/short_period.sdc \
+	  $(FLAT_STEP) > $(FLAT_BROKEN)/short_period.log 2>&1; then \
+	  echo "flat_timing passed with an 800 ps clock"; exit 1; fi
+	grep -E '^result .* reasons [a-z,]*setup' $(FLAT_BROKEN)/short_period/func_SS.rpt
+	cp constraints/ffx_top_func.sdc $(FLAT_BROKEN)/unknown_port.sdc
+	echo 'set_input_delay 100 -clock clk [get_ports ch9_tvalid]' >> $(FLAT_BROKEN)/unknown_port.sdc
+	if FLAT_OUT=$(FLAT_BROKEN)/unknown_port FLAT_MODES=func FLAT_CORNERS=SS FLAT_FUNC_SDC=$(FLAT_BROKEN)/unknown_port.sdc \
+	  $(FLAT_STEP) > $(FLAT_BROKEN)/unknown_port.log 2>&1; then \
+	  echo "flat_timing passed an SDC line that names no port"; exit 1; fi
+	grep -E '^result .* reasons [a-z,]*sdc' $(FLAT_BROKEN)/unknown_port/func_SS.rpt
+	@echo "flat_timing: every broken input failed"
+
+.DEFAULT_GOAL := $(flat_default_goal)
