@@ -1,6 +1,7 @@
 # hallein-ffx: synthesis, layout and checks of the slice and the top
 
 include tools/flow.mk
+include tools/flat_timing.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff ci-slice synth-slice synth-top floorplan-slice place-slice images-slice \
@@ -208,3 +209,5 @@ clean-slice:
 	rm -rf $(SLICE_BUILD)
 
 FORCE:
+
+include checks.mk

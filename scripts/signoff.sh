@@ -29,8 +29,18 @@ mkdir -p build/signoff_logs
 step slice_signoff signoff run signoff/ffx_slice.toml -j "$jobs" --out build/signoff/ffx_slice
 step top_signoff signoff run signoff/ffx_top.toml -j "$jobs" --out build/signoff/ffx_top
 
-# Own checks of what the command doesn't measure
+# Own checks of what the command doesn't measure, each with the broken
+# inputs that it must catch
 step slice_floorplan make check-floorplan-slice CHECK_STAGE=6_final
+step slice_cells make check-cells-slice
+step top_layout make check-top
+step top_cells make check-cells-top
+step layout_checks_broken make -j 3 check-top-broken check-cells-broken
+step flat_timing make THREADS="$jobs" flat-timing
+step flat_timing_broken make THREADS="$jobs" flat-timing-broken
+step slice_scan tests/scan/run.sh slice
+step top_scan tests/scan/run.sh top
+step scan_broken tests/scan/run_broken.sh
 step slice_xcheck tests/xcheck/run_slice.sh
 step top_xcheck tests/xcheck/run_top.sh
 

@@ -1,0 +1,169 @@
+# The project's own checks of the final layouts, and the broken copies that each must catch
+
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECK_BUILD := build/checks
+CHECK_SLICE_DEF ?= build/ffx_slice/6_final.def
+CHECK_TOP_DEF ?= build/ffx_top/6_final.def
+CHECK_SLICE_LEF ?= build/ffx_slice/views/ffx_slice.lef
+
+.PHONY: check-top check-cells-slice check-cells-top check-top-broken check-cells-broken
+
+# The checks judge the files as they stand and build nothing. A stage rule
+# as prerequisite would rebuild a whole level from the RTL whenever a source
+# has changed since its last run.
+# $(call layout_check,SCRIPT,DEF,LOG,SLICE_LEF)
+define layout_check
+	@mkdir -p $(dir $(3))
+	@for file in $(2) $(4); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(2) $(if $(4),CHECK_SLICE_LEF=$(4)) \
+	  openroad -threads 1 -no_init -exit scripts/$(1).tcl > $(3) 2>&1 \
+	  || { grep $(1): $(3) || tail -5 $(3); exit 1; }
+	@grep $(1): $(3)
+endef
+
+check-top:
+	$(call layout_check,check_top,$(CHECK_TOP_DEF),$(CHECK_BUILD)/check_top.log,$(CHECK_SLICE_LEF))
+
+check-cells-slice:
+	$(call layout_check,check_cells,$(CHECK_SLICE_DEF),$(CHECK_BUILD)/check_cells_slice.log)
+
+check-cells-top:
+	$(call layout_check,check_cells,$(CHECK_TOP_DEF),$(CHECK_BUILD)/check_cells_top.log,$(CHECK_SLICE_LEF))
+
+# Broken copies
+# Each copy carries one fault, and its check must fail on it with the
+# expected message. A copy is removed once it has been caught.
+BROKEN := $(CHECK_BUILD)/broken
+
+# $(call expect_fault,SCRIPT,DEF,MESSAGE)
+define expect_fault
+	@test -f $(CHECK_SLICE_LEF) || { echo "$(CHECK_SLICE_LEF) is missing"; exit 1; }
+	if FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(2) CHECK_SLICE_LEF=$(CHECK_SLICE_LEF) \
+	  openroad -threads 1 -no_init -exit scripts/$(1).tcl > $(2:.def=.log) 2>&1; then \
+	  echo "$(1) passed $(2)"; exit 1; fi
+	@grep -m1 "$(3)" $(2:.def=.log) \
+	  || { echo "$(1) failed on $(2) without the expected fault"; tail -5 $(2:.def=.log); exit 1; }
+	@rm -f $(2)
+endef
+
+# An edit that no longer matches its source would leave a good copy.
+define edited
+	@if cmp -s $< $@; then echo "$@: the edit did not apply"; rm -f $@; exit 1; fi
+endef
+
+TOP_BREAKS := cell_in_keepout row_in_keepout wire_in_keepout rail_in_keepout keepout_unblocked \
+	wide_channel export_pin_west ring_pin_outside outline
+CELL_BREAKS := slice_slvt top_slvt slice_pin_layer slice_supply_layer
+
+top_fault_cell_in_keepout := the keep-out holds
+top_fault_row_in_keepout := reaching into the keep-out
+top_fault_wire_in_keepout := signal wiring in the keep-out below M5
+top_fault_rail_in_keepout := special wiring in the keep-out below M5
+top_fault_keepout_unblocked := no routing blockage on M3
+top_fault_wide_channel := column channel, north row is
+top_fault_export_pin_west := of group export not on
+top_fault_ring_pin_outside := of group south not on
+top_fault_outline := height over width is
+cell_fault_slice_slvt := SLVT is
+cell_fault_top_slvt := SLVT is
+cell_fault_slice_pin_layer := is on M6, not M5
+cell_fault_slice_supply_layer := is on M7, not M6
+
+check-top-broken: $(addprefix check-top-broken-,$(TOP_BREAKS))
+check-cells-broken: $(addprefix check-cells-broken-,$(CELL_BREAKS))
+
+check-top-broken-%: $(BROKEN)/top_%.def
+	$(call expect_fault,check_top,$<,$(top_fault_$*))
+
+check-cells-broken-%: $(BROKEN)/%.def
+	$(call expect_fault,check_cells,$<,$(cell_fault_$*))
+
+# Faults in the keep-out are drawn around its centre, 15 um in from the
+# die's north-east corner.
+centre := $$1 == "DIEAREA" { x = $$7 - 15000; y = $$8 - 15000 }
+
+# A logic cell moved into the keep-out
+$(BROKEN)/top_cell_in_keepout.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '$(centre) /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !moved && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ && sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " x " " y " )") { moved = 1 } \
+	  { print }' $< > $@
+	$(edited)
+
+# A row laid through the keep-out
+$(BROKEN)/top_row_in_keepout.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '$(centre) { print } $$1 == "DIEAREA" { print "ROW ROW_keepout asap7sc7p5t " x - 14040 " " y " N DO 100 BY 1 STEP 54 0 ;" }' $< > $@
+	$(edited)
+
+# An M3 wire across the keep-out, added to the first routed net
+$(BROKEN)/top_wire_in_keepout.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '$(centre) { print } /^NETS/ { inside = 1 } \
+	  inside && !added && /^ +NEW M[0-9]/ && !/;[ ]*$$/ { print "      NEW M3 ( " x " " y - 14000 " ) ( * " y + 14000 " )"; added = 1 }' $< > $@
+	$(edited)
+
+# An M2 rail run through the keep-out to the east edge
+$(BROKEN)/top_rail_in_keepout.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '$(centre) { print } /^SPECIALNETS/ { inside = 1 } /^END SPECIALNETS/ { inside = 0 } \
+	  inside && !added && /^ +NEW M[0-9]/ && !/;[ ]*$$/ { print "      NEW M2 18 + SHAPE FOLLOWPIN ( " x - 15000 " " y " ) ( " x + 15000 " " y " )"; added = 1 }' $< > $@
+	$(edited)
+
+# The M3 routing blockage moved 10 um east, off the keep-out's west part
+$(BROKEN)/top_keepout_unblocked.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '$$1 == "-" && $$2 == "LAYER" && $$3 == "M3" && $$4 == "RECT" { $$6 += 10000 } { print }' $< > $@
+	$(edited)
+
+# u_slice1 shifted 1 um east, which widens the north row's column channel
+$(BROKEN)/top_wide_channel.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '$$2 == "u_slice1" && $$3 == "ffx_slice" { $$7 += 1000 } { print }' $< > $@
+	$(edited)
+
+# ex_tvalid moved to the west edge
+$(BROKEN)/top_export_pin_west.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '/^ +- ex_tvalid / { pin = 1 } pin && sub(/PLACED \( [0-9]+ /, "PLACED ( 42 ") { pin = 0 } { print }' $< > $@
+	$(edited)
+
+# ring_clk moved along the south edge to below u_slice2
+$(BROKEN)/top_ring_pin_outside.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '/^ +- ring_clk / { pin = 1 } pin && sub(/PLACED \( [0-9]+ /, "PLACED ( 100000 ") { pin = 0 } { print }' $< > $@
+	$(edited)
+
+# The die made 5% taller
+$(BROKEN)/top_outline.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '$$1 == "DIEAREA" { $$8 = int($$8 * 1.05) } { print }' $< > $@
+	$(edited)
+
+# Every RVT cell renamed to its SLVT twin
+$(BROKEN)/slice_slvt.def: $(CHECK_SLICE_DEF)
+	@mkdir -p $(dir $@)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside { sub(/_ASAP7_75t_R \+/, "_ASAP7_75t_SL +") } { print }' $< > $@
+	$(edited)
+
+$(BROKEN)/top_slvt.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(dir $@)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside { sub(/_ASAP7_75t_R \+/, "_ASAP7_75t_SL +") } { print }' $< > $@
+	$(edited)
+
+# The first M5 signal pin of the slice moved to M6
+$(BROKEN)/slice_pin_layer.def: $(CHECK_SLICE_DEF)
+	@mkdir -p $(dir $@)
+	awk '/^PINS/ { inside = 1 } inside && !moved && sub(/\+ LAYER M5 /, "+ LAYER M6 ") { moved = 1 } { print }' $< > $@
+	$(edited)
+
+# One M6 supply pin shape of the slice moved to M7
+$(BROKEN)/slice_supply_layer.def: $(CHECK_SLICE_DEF)
+	@mkdir -p $(dir $@)
+	awk '/^PINS/ { inside = 1 } inside && !moved && sub(/\+ LAYER M6 /, "+ LAYER M7 ") { moved = 1 } { print }' $< > $@
+	$(edited)
+
+.DEFAULT_GOAL := $(checks_default_goal)
