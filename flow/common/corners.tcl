@@ -15,3 +15,13 @@ proc read_liberty {file} {
 source [file dirname [info script]]/stage.tcl
 rename read_liberty {}
 rename read_liberty_of_corner read_liberty
+
+# A hardened block's view at a corner sits beside its slow view, named by
+# the corner. A missing one is an error, never the slow view again.
+proc block_view {file corner} {
+    set view [regsub {_SS\.lib$} $file "_${corner}.lib"]
+    if {$corner ne "SS" && ($view eq $file || ![file exists $view])} {
+        error "no $corner view of $file"
+    }
+    return $view
+}

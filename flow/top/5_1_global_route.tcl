@@ -8,7 +8,7 @@ source $flow_dir/common/reports.tcl
 
 read_lef $::env(SLICE_LEF)
 foreach corner $corners {
-    read_liberty -corner $corner [string map [list _SS_ _${corner}_] $::env(SLICE_LIB)]
+    read_liberty -corner $corner [block_view $::env(SLICE_LIB) $corner]
 }
 
 set ::clock_tree_built 1
