@@ -878,6 +878,18 @@ module ffx_slice_tb;
     phase_snippets = 300;
     run_phase();
     drain();
+
+    // The same with windows of one to eight packets, so that sweeps that close their slot
+    // start with idle closes queued ahead of them. Only one result may leave the reduction
+    // in a cycle, so none of those idle closes may ride a sweep's last group.
+    window_min = 1;
+    window_max = 8;
+    continue_percent = 40;
+    idle_every = 4;
+    idle_count = 3;
+    phase_snippets = 600;
+    run_phase();
+    drain();
   endtask
 
   task automatic test_offsets();
