@@ -29,9 +29,9 @@ step() {
 
 mkdir -p build/ci
 
-# Function at both levels
-step slice_function signoff run signoff/ffx_slice.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_slice_function
-step top_function signoff run signoff/ffx_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_top_function
+# Function at both levels, with coverage since the RTL freeze
+step slice_function signoff run signoff/ffx_slice.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_slice_function
+step top_function signoff run signoff/ffx_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_top_function
 
 # The slice through global placement, its floorplan checks and the proof
 step slice_flow make THREADS="$jobs" ci-slice
