@@ -5,6 +5,12 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs="${SIGNOFF_JOBS:-4}"
+# SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv, which
+# later runs compare with; commit the file after such a run.
+record=()
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+    record=(--record)
+fi
 passed=0
 failed=0
 
@@ -26,8 +32,8 @@ step() {
 mkdir -p build/signoff_logs
 
 # The command's verdict: only SIGNOFF PASS signs a level off.
-step slice_signoff signoff run signoff/ffx_slice.toml -j "$jobs" --out build/signoff/ffx_slice
-step top_signoff signoff run signoff/ffx_top.toml -j "$jobs" --out build/signoff/ffx_top
+step slice_signoff signoff run signoff/ffx_slice.toml -j "$jobs" "${record[@]}" --out build/signoff/ffx_slice
+step top_signoff signoff run signoff/ffx_top.toml -j "$jobs" "${record[@]}" --out build/signoff/ffx_top
 
 # Own checks of what the command doesn't measure, each with the broken
 # inputs that it must catch
