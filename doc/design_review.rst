@@ -124,8 +124,9 @@ test, assertion or run that covers it. Runs are named by testbench
      - medium
      - A read of a set with a write pending sees it by forwarding.
      - top ``collide`` (flows of one set on channels 1 and 3, a done write
-       and a read of the set in one frame). No test yet of two inserts into
-       one set in one frame.
+       and a read of the set in one frame, and two new flows of one set on
+       channels 1 and 2 that are inserted in one frame; with the forwarding
+       cut the run fails on seven records).
    * - 14
      - Inter-arrival times overflowed, and record fields past the packet
        count held stale data.

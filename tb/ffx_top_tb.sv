@@ -1036,6 +1036,19 @@ module ffx_top_tb;
       drain(2000);
     end
 
+    // two new flows of one set on two channels, inserted in one frame
+    begin
+      int set_index = take_set();
+      logic [31:0] left = new_hash(set_index);
+      logic [31:0] right = new_hash(set_index);
+      for (int packet = 0; packet < 8; packet++) begin
+        send(1, make_snippet(1, left, 40'(16 + 160 * packet), 8));
+        send(2, make_snippet(2, right, 40'(16 + 160 * packet), 8));
+        wait_cycles(40);
+      end
+      drain(2000);
+    end
+
     // one flow on two channels
     begin
       logic [31:0] hash = new_hash(take_set());
