@@ -93,6 +93,19 @@ c·L(c) as two 16 x 6 products, and the lanes and groups are summed in a tree
 of four-input adders. Each slot's S and N are kept in flops, and an idle
 close returns the stored result without a sweep.
 
+Idle closes wait in a 16-entry queue of their own in the sweep and ride an
+issue slot to the reduction, one a cycle, never on a sweep's last group, so
+that only one result reaches the result queue in a cycle. An idle close that
+came before the sweep in flight may ride any of its other groups. One that
+came after it waits for that sweep's issue when the sweep closes a slot
+(results leave in command order) or merges the same slot (the close returns
+the last merge). A sweep starts only when the idle closes ahead of it fit
+into its first 15 groups. At most one close is outstanding per slot, so the
+queue never fills, and a run of idle closes between two snippets delays no
+sweep. With one holding register, as in the first build, each idle close in
+such a run cost the next sweep a cycle, and back-to-back 8-beat snippets
+then missed the S + 7 deadline.
+
 Latency. With the last beat taken at cycle e, the counters are final at
 e+3. Group g is read at e+3+g, merged at e+4+g and written at e+5+g. The
 last of the 16 groups is in the histogram at e+20, three cycles inside the
@@ -376,11 +389,11 @@ reach into it. The first placement still has 107 row-end tap cells and
 their M1 and M2 rails reaching 0.25 um into its west edge, where the rows
 end at 238.410 um, and that has to be fixed before the top is routed.
 
-The top was floorplanned around an abstract of the r02 outline. The routed
-slice of the current build is 127.116 x 152.280 um, and the floorplan
-script's rules then give a column channel of 11.988 um and a die of 268.434
-x 429.570 um. The bump grid in the top's sign-off configuration lies on the
-mesh of the present die and must follow.
+The slice's outline is a setting of its flow, 127.008 x 152.010 um, the
+size that 46% utilization gave in the first full build. The top's floorplan,
+its grid and the bump map in its sign-off configuration are built on it, and
+the slice's later RTL change (about 390 cells) raised its utilization at the
+floorplan to 46.2% instead of moving them.
 
 Pins
 ~~~~
@@ -627,14 +640,25 @@ top. At 0.63 V these are 6.3 mV and 9.45 mV. The macros are counted at
 1.5 mW per register file (12 mW per slice), 2 mW per flow-table way and
 3 mW for the export queue.
 
-The top's grid has M1 and M2 rails and M5 and M6 straps at 5.4 um in its own
-rows. M7 landing straps (0.544 um, one of each net every 5.4 um) cross the
-whole die and land on the slices' M6 pin straps with via arrays of 0.08 um
-cut pitch. An M8 and M9 mesh (1.6 um at 21.6 um) carries the current from
-bumps on a 43.2 um grid for each rail, and the top's supply pins are on M9.
-A first estimate gave 0.93% for the top's own cells alone. It is an
-estimate and not a sign-off figure, and the IR check of sign-off has not
-run on either level yet.
+The top's grid has M1 and M2 rails and M5 (0.216 um) and M6 (0.288 um)
+straps at 5.4 um in its own rows. M7 landing straps (0.544 um, a VSS and VDD
+pair every 5.344 um) cross the whole die and land on the slices' M6 pin
+straps with via arrays of 0.08 um cut pitch. The pitch puts a pair astride
+the middle of both slice columns (x = 64.608 and 203.568 um, 26 pitches
+apart), because the grid analysis draws a slice's current at the middle of
+each of its M6 supply stripes. An M8 and M9 mesh of straps at the kit's
+2.0 um width limit, one of each net every 7.2 um, spreads the current from
+the bumps, and the top's supply pins are on M9.
+
+The chip's bumps are taken as a checkerboard over the top, one bump of each
+rail every 43.2 um in both directions, VSS 18.0 um east and 21.6 um north of
+VDD, each a 16 um pad on the M9 strap of its net. The top's sign-off
+configuration feeds each pad at seven points along its strap
+(``scripts/bump_sources.py`` writes them). The slices draw 4 x 68.5 mW of
+the top's 316 mW, about 3.5 W/mm² over their area, so the drop at the top
+is mostly the slices' current. The first routed top (r05, a 1.6 um mesh at
+21.6 um) read 3.97% once the slices' power was counted, and the steps from
+there are in run record r08.
 
 Flops and clock buffers are LVT, because synthesis and layout read only the
 LVT sequential library and the clock tree takes LVT buffers. SLVT comes in

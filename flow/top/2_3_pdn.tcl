@@ -20,16 +20,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 and M6 stop at the slices, and M7 lands on their M6 straps. The V6 and
 # V8 arrays get wider cut pitches than pdngen's default, which the kit's via
 # spacing rejects.
-set landing_spacing [expr {$landing_pitch / 2 - 0.544}]
-set mesh_spacing [expr {$mesh_pitch / 2 - 1.6}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing $landing_spacing -pitch $landing_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing $landing_spacing -pitch $landing_pitch -offset $landing_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

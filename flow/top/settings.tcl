@@ -25,8 +25,20 @@ set record_places {{97.4 MY} {121.8 R0}}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set strap_pitch 5.4
-set landing_pitch 5.4
-set mesh_pitch 21.6
+set m5_width 0.216
+
+# The sign-off grid analysis draws each slice's current at the middle of
+# every M6 supply stripe of the slice, so a VSS and VDD pair of M7 landing
+# straps sits astride the middle of each slice column (64.608 and 203.568 um,
+# 26 pitches apart).
+set landing_pitch 5.344
+set landing_offset 4.394
+set landing_spacing 0.156
+# M8 and M9 straps at the kit's 2 um width limit, each rail every 7.2 um;
+# the bumps sit on every sixth strap of their rail.
+set mesh_pitch 7.2
+set mesh_width 2.0
+set mesh_offset 4.8
 
 # Scan
 # Chains 16 to 19 take the top's core flops and chain 20 its ring flops.
