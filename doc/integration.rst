@@ -208,6 +208,16 @@ static IR-drop limit of 2.5% per rail is shared out as 1.0% inside the
 slice, measured from its M6 pins, and 1.5% in the top, from the bumps to the
 slice pins.
 
+The top's IR figure assumes the chip's bumps over the block in six columns
+46.32 um apart, at x = 18.3 um and every 46.32 um from there, so that two
+columns lie over the middles of the slice columns (x = 64.608 and
+203.568 um). In each column the rails alternate every 21.6 um (VDD rows from
+y = 9.3 um, VSS rows from y = 30.9 um), so each rail has a bump every 43.2 um
+along the column, and each bump is a 16 um pad on the M9 strap of its net.
+The top's M9 straps are 2.0 um wide, VDD centred at x = 9.48 + 7.2 k um and
+VSS at 5.88 + 7.2 k um. A bump array that lands elsewhere over the block
+needs the IR check run again with its own feed points.
+
 Late kit update
 ---------------
 
