@@ -44,11 +44,12 @@ check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 # Repair
 # Extracted hold came out up to 8 ps below the estimate on global routes,
-# so hold is repaired to a margin of 10 ps. The tool's hook keeps the repair
-# to the ends under that margin, and keeps its crosstalk cures off.
+# and sign-off read a scan link at FF another 3.4 ps below the flow's final
+# figure, so hold is repaired to a margin of 16 ps. The tool's hook keeps the
+# repair to the ends under that margin, and keeps its crosstalk cures off.
 flow_hook top/repair
 set setup_margin 40
-set hold_margin 10
+set hold_margin 16
 set hold_repair_options {}
 flow_hook top/hold_repair
 estimate_parasitics -global_routing
