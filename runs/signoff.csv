@@ -1,29 +1,29 @@
 name,figure,value
 ffx_slice,bench_beats_per_kcycle,1000
-ffx_slice,cell_area_um2,7148.82
+ffx_slice,cell_area_um2,7400.43
 ffx_slice,core_area_um2,18708.5
 ffx_slice,die_area_um2,19306.5
 ffx_slice,excepted_endpoints,8
 ffx_slice,exceptions,3
-ffx_slice,hold_slack_ns,0.00245
+ffx_slice,hold_slack_ns,0.006129
 ffx_slice,max_delays_ns,11
 ffx_slice,period_ns,1
-ffx_slice,power_mw,68.5488
-ffx_slice,setup_slack_ns,0.068751
-ffx_slice,synth_cells,39190
-ffx_slice,timed_endpoints,41596
-ffx_slice,wire_length_um,290178
+ffx_slice,power_mw,69.2635
+ffx_slice,setup_slack_ns,0.072832
+ffx_slice,synth_cells,39569
+ffx_slice,timed_endpoints,41904
+ffx_slice,wire_length_um,299727
 ffx_top,bench_beats_per_kcycle,1000
-ffx_top,cell_area_um2,7531.24
+ffx_top,cell_area_um2,7878.99
 ffx_top,core_area_um2,113549
 ffx_top,die_area_um2,115050
 ffx_top,excepted_endpoints,828
 ffx_top,exceptions,7
-ffx_top,hold_slack_ns,0.00483
+ffx_top,hold_slack_ns,0.006136
 ffx_top,max_delays_ns,1
 ffx_top,period_ns,1
-ffx_top,power_mw,41.8829
-ffx_top,setup_slack_ns,0.098147
+ffx_top,power_mw,319.096
+ffx_top,setup_slack_ns,0.116065
 ffx_top,synth_cells,31720
 ffx_top,timed_endpoints,51716
-ffx_top,wire_length_um,423285
+ffx_top,wire_length_um,427273
