@@ -86,3 +86,36 @@ register files' typical-only timing view are estimates.
      - not applicable
      - not applicable
      - ``r06_mutants.rst``
+   * - r07
+     - ``ffx_slice``, idle-close queue
+     - GDS, full sign-off
+     - +0.073
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 50,149 placed
+     - 127.0 x 152.0 die, 52.0%
+     - ``r07_slice_rebuild.rst``
+   * - r08
+     - ``ffx_top``, grid and bumps
+     - GDS, power and IR checks
+     - +0.060 (flow)
+     - 0
+     - +0.002 (flow)
+     - 0
+     - 0
+     - 47,278 placed
+     - 268.2 x 429.0 die
+     - ``r08_top_ir.rst``
+   * - r09
+     - both, clean checkout
+     - GDS, full sign-off (PASS at both levels)
+     - +0.073 slice, +0.116 top
+     - 0
+     - +0.006 slice, +0.006 top
+     - 0
+     - 0
+     - 50,149 and 51,746 placed
+     - 127.0 x 152.0 and 268.2 x 429.0 die
+     - ``r09_release.rst``
