@@ -231,10 +231,12 @@ delivered again. The ECO stages are not written yet.
 Status
 ------
 
-The slice is routed and its views are built, but it is not signed off. Its
-constraints still carry the starting budget of 400 ps on every port. The top
-is placed around an abstract of an earlier slice outline (127.008 x 152.010
-um) and must be floorplanned again on the current one. Its first placement
-also leaves 107 row-end tap cells 0.25 um inside the keep-out, which is to
-be fixed before routing. Neither level has been through the IR, DRC or LVS
-checks of sign-off.
+Both levels are signed off by the sign-off command (run r09): the slice at
+127.008 x 152.010 um and the top at 268.164 x 429.030 um, built from a clean
+checkout, with DRC and LVS clean, static IR drop of 0.57% in the slice and
+1.34% in the top, and hold of +6.1 ps at FF at both levels (+6.2 ps in flat
+timing across the hierarchy). The hand-off views of the slice are those of
+that build: LEF abstract, Liberty for SS, TT and FF (each written in a
+session of its own, from an SDC without driving cells), netlist, SPEF, GDS
+and SDC. Figures through the register files and SRAMs rest on their
+typical-only views and are estimates.

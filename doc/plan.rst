@@ -519,8 +519,10 @@ clock tree the register files' clock pins arrive about 70 ps before the
 ``merged`` flops (``reports/4_1_cts_clock.rpt``), which helps the read path
 and takes the same from the write path, whose data leaves a flop and goes
 straight into the files. Once the clock is propagated the products are the
-worst paths, and the routed slice ends at +59.1 ps setup and +13.4 ps hold at
-SS and +4.4 ps hold at FF (``reports/6_final_summary.rpt``, estimate).
+worst paths. The signed slice (run r09) ends at +72.8 ps setup at SS and
++6.1 ps hold at FF in sign-off, after hold repair to 8 ps at the tree and
+6 ps at global route, since hold inside a block can read a few ps worse in
+the top's flat timing (an estimate through the register files).
 
 Top stages
 ~~~~~~~~~~
@@ -694,10 +696,11 @@ short tree of their own, and each file then gets a ``BUFx16f`` fed two
 levels above the leaf buffer nearest its pins. That puts the files on the
 register tree, close to the flops' arrival. The slice's Liberty view gives
 the tree's delay at its ``clk`` pin. At SS and a 20 ps input transition it
-is 107 to 145 ps (TT 80 to 107 ps, FF 65 to 86 ps), and the top will
-balance its own tree to it. The top's placed timing already takes each
-slice's clock pin 134 ps early with ideal clocks. The top's tree is not
-built yet.
+is 107 to 145 ps (TT 80 to 107 ps, FF 65 to 86 ps), and the top balances
+its own tree to it. The top's stages read the slice's view of each corner
+they time, and its hold is repaired to 16 ps at global route, because
+sign-off read one scan link at FF 3.4 ps below the flow's final figure (run
+record r09).
 
 ``ring_clk`` drives only the ring node and its side of the two handshakes.
 The configuration and the counter snapshots cross as four-phase handshakes
