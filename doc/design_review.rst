@@ -166,3 +166,13 @@ test, assertion or run that covers it. Runs are named by testbench
      - A flag that survives a core-only reset remembers the open record, and
        an abort beat with ``tlast`` ends it after the reset.
      - top ``abort`` (core reset alone gives one abort beat, the others none)
+   * - 19
+     - A run of idle closes between back-to-back 8-beat snippets delayed the
+       next sweep by a cycle for each idle close, and merges missed S + 7.
+     - high
+     - Idle closes wait in a queue of their own in the sweep and ride any
+       issue slot but a sweep's last group, behind a sweep that closes or
+       merges their slot.
+     - top ``slots`` at full rate, slice ``ignore_idle`` (runs of four idle
+       closes between back-to-back 8-beat snippets, and idle closes queued
+       ahead of closing sweeps), ``merge_deadline`` assertion
