@@ -119,3 +119,14 @@ register files' typical-only timing view are estimates.
      - 50,149 and 51,746 placed
      - 127.0 x 152.0 and 268.2 x 429.0 die
      - ``r09_release.rst``
+   * - r10
+     - both, clean checkout
+     - GDS, ``make signoff`` (PASS at both levels, figures as recorded)
+     - +0.073 slice, +0.116 top
+     - 0
+     - +0.006 slice, +0.006 top
+     - 0
+     - 0
+     - 50,149 and 51,746 placed
+     - 127.0 x 152.0 and 268.2 x 429.0 die
+     - ``r10_clean_signoff.rst``
