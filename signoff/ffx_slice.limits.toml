@@ -28,3 +28,8 @@ macro_mw.fakeregfile_128x64 = 1.5
 [[goal]]
 figure = "bench_beats_per_kcycle"   # FIGURE beats_per_kcycle from the workload run
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"             # the outline at 46% utilization, 1:1.2, fixed at RTL freeze
+min = 19200
+max = 19400

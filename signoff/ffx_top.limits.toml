@@ -58,3 +58,8 @@ macro_mw.fakeram7_64x256 = 3.0
 [[goal]]
 figure = "bench_beats_per_kcycle"   # FIGURE beats_per_kcycle from the workload run, slowest channel
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"             # 2 x 2 slices, 12 um channels and the north strip at 1:1.6, fixed at RTL freeze
+min = 114500
+max = 115600
