@@ -166,4 +166,16 @@ $(BROKEN)/slice_supply_layer.def: $(CHECK_SLICE_DEF)
 	awk '/^PINS/ { inside = 1 } inside && !moved && sub(/\+ LAYER M6 /, "+ LAYER M7 ") { moved = 1 } { print }' $< > $@
 	$(edited)
 
+# Round stamps of the flow table across the wrap of the round counter, in the
+# top's testbench with the counter preloaded
+WRAP_BUILD := build/wrap
+
+.PHONY: check-wrap check-wrap-broken
+
+check-wrap:
+	BUILD_DIR=$(WRAP_BUILD)/real tests/wrap/run.sh
+
+check-wrap-broken:
+	BUILD_DIR=$(WRAP_BUILD) tests/wrap/run_broken.sh
+
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -1601,6 +1601,206 @@ module ffx_top_tb;
     check_counters();
   endtask
 
+  // Round-counter wrap. The round counter is preloaded by ffx_round_preload, which is
+  // compiled beside the bench for this case only and answers through these variables.
+  int round_preload_requests = 0;
+  int round_preload_answers = 0;
+  logic [19:0] round_preload_value;
+  logic [19:0] round_seen;
+
+  task automatic preload_round(logic [19:0] value, output bit done);
+    longint deadline = cycle + 64;
+    round_preload_value = value;
+    round_preload_requests++;
+    while (round_preload_answers != round_preload_requests && cycle < deadline)
+      @(negedge clk);
+    done = round_preload_answers == round_preload_requests;
+    if (!done)
+      fail("no round preload: the wrap case needs ffx_round_preload beside the bench");
+  endtask
+
+  task automatic wait_round(logic [19:0] round, longint limit);
+    longint deadline = cycle + limit;
+    while (round_seen !== round && cycle < deadline)
+      @(negedge clk);
+    if (round_seen !== round)
+      fail($sformatf("round %05h not reached, round is %05h", round, round_seen));
+  endtask
+
+  task automatic wait_round_change();
+    logic [19:0] round = round_seen;
+    while (round_seen === round)
+      @(negedge clk);
+  endtask
+
+  function automatic bit record_since(logic [31:0] hash, longint since);
+    return record_cycle.exists(hash) && record_cycle[hash] > since;
+  endfunction
+
+  // cycle of each flow's first record, before a second one can follow
+  longint first_record [logic [31:0]];
+
+  function automatic void note_first_record(logic [31:0] hash);
+    if (!first_record.exists(hash) && record_cycle.exists(hash))
+      first_record[hash] = record_cycle[hash];
+  endfunction
+
+  // A done entry must expire T rounds after it was last seen and be skipped before that,
+  // also when its stamp is from before the wrap. The scrubber must have cleared an expired
+  // entry before the counter comes round to its stamp again, which the second preload
+  // stands in for.
+  task automatic test_wrap();
+    localparam longint RENEW_CYCLES = 48;
+    localparam int RENEWALS = 9;
+    localparam int SCRUB_ROUNDS = 24;
+    logic [31:0] expiring = new_hash(take_set());
+    logic [31:0] held = new_hash(take_set());
+    logic [31:0] renewed = new_hash(take_set());
+    logic [31:0] stale [CHANNELS];
+    int stale_set = take_set();
+    bit done;
+    longint closed_at;
+    longint held_at = -1;
+    longint renewed_from;
+    longint expiring_at;
+    longint jump_at;
+    logic [19:0] held_round;
+    logic [19:0] expiring_round;
+    logic [19:0] renewed_first_round;
+    logic [19:0] renewed_last_round;
+    logic [19:0] mark;
+    logic [19:0] target;
+
+    configure(REG_TIMEOUT, 32'd4);
+    configure(REG_WINDOW, 32'd3);
+    settle();
+    ready_percent = 100;
+
+    preload_round(20'hFFFFC, done);
+    if (!done)
+      return;
+
+    // three flows closed by their window in the last round before the wrap
+    wait_round(20'hFFFFE, 200);
+    for (int packet = 0; packet < 2; packet++) begin
+      send(0, make_snippet(0, expiring, 40'(16 + 160 * packet), 8));
+      send(1, make_snippet(1, held, 40'(16 + 160 * packet), 8));
+      send(2, make_snippet(2, renewed, 40'(16 + 160 * packet), 8));
+    end
+    wait_channels_idle();
+    wait_round(20'hFFFFF, 100);
+    send(0, make_snippet(0, expiring, 40'd336, 8));
+    send(1, make_snippet(1, held, 40'd336, 8));
+    send(2, make_snippet(2, renewed, 40'd336, 8));
+    wait_channels_idle();
+    wait_cycles(16);
+    closed_at = cycle;
+    if (round_seen !== 20'hFFFFF)
+      fail($sformatf("the closing packets were looked up in round %05h, not fffff", round_seen));
+    $display("wrap: cycle %0d: flows %h, %h and %h closed by their window in round fffff",
+             cycle, expiring, held, renewed);
+
+    // one packet just after the wrap, and a stream every RENEW_CYCLES across it
+    renewed_from = closed_at + RENEW_CYCLES;
+    for (int renewal = 0; (renewal < RENEWALS || held_at < 0) && cycle < closed_at + 1000; ) begin
+      @(negedge clk);
+      note_first_record(held);
+      note_first_record(renewed);
+      if (held_at < 0 && round_seen === 20'd0) begin
+        send(1, make_snippet(1, held, 40'd8000, 8));
+        held_at = cycle;
+        held_round = round_seen;
+      end
+      if (renewal < RENEWALS && cycle >= renewed_from + RENEW_CYCLES * longint'(renewal)) begin
+        send(2, make_snippet(2, renewed, 40'(8000 + 160 * renewal), 8));
+        if (renewal == 0)
+          renewed_first_round = round_seen;
+        renewed_last_round = round_seen;
+        renewal++;
+      end
+    end
+    if (held_at < 0)
+      fail("round 00000 not reached after the close");
+    wait_channels_idle();
+
+    // the expiring flow again, past the timeout
+    wait_until(closed_at + model.late_gap() + 32);
+    expiring_at = cycle;
+    expiring_round = round_seen;
+    $display("wrap: cycle %0d: flow %h sent again in round %05h, %0d cycles after its close",
+             cycle, expiring, round_seen, cycle - closed_at);
+    for (int packet = 0; packet < 3; packet++)
+      send(0, make_snippet(0, expiring, 40'(16000 + 160 * packet), 8));
+    drain(2000);
+    wait_cycles(8 * 64);
+
+    if (record_since(expiring, expiring_at))
+      $display("wrap: expiry: %h closed in round fffff is tracked again in round %05h",
+               expiring, expiring_round);
+    else
+      fail($sformatf("flow %h was not tracked again after the timeout across the wrap", expiring));
+    note_first_record(held);
+    note_first_record(renewed);
+    if (!first_record.exists(held) || !first_record.exists(renewed)) begin
+      fail("no record of the flows closed before the wrap");
+    end else begin
+      if (!record_since(held, first_record[held]))
+        $display("wrap: skip: %h closed in round fffff is skipped in round %05h, %0d cycles later",
+                 held, held_round, held_at - closed_at);
+      else
+        fail($sformatf("flow %h was tracked again right after the wrap", held));
+      if (!record_since(renewed, first_record[renewed]))
+        $display("wrap: renewal: %h, closed in round fffff, skipped %0d times in rounds %05h to %05h",
+                 renewed, RENEWALS, renewed_first_round, renewed_last_round);
+      else
+        fail($sformatf("flow %h was tracked again while it was renewed across the wrap", renewed));
+    end
+
+    // Done entries left alone, both ways of one set and two more sets. They expire, the
+    // scrubber passes, and the counter then comes back to just after their stamp.
+    stale[0] = new_hash(stale_set);
+    stale[1] = new_hash(stale_set);
+    stale[2] = new_hash(take_set());
+    stale[3] = new_hash(take_set());
+    for (int packet = 0; packet < 2; packet++) begin
+      foreach (stale[channel])
+        send(channel, make_snippet(channel, stale[channel], 40'(16 + 160 * packet), 8));
+    end
+    wait_channels_idle();
+    wait_round_change();
+    mark = round_seen;
+    foreach (stale[channel])
+      send(channel, make_snippet(channel, stale[channel], 40'd336, 8));
+    wait_channels_idle();
+    wait_cycles(16);
+    if (round_seen - mark > 20'd1)
+      fail($sformatf("the stale entries were written from round %05h to %05h", mark, round_seen));
+    mark = round_seen;
+    $display("wrap: cycle %0d: four flows closed by their window, stamps %05h or one before",
+             cycle, mark);
+    wait_cycles(SCRUB_ROUNDS * 64);
+
+    target = mark + 20'd1;
+    preload_round(target, done);
+    if (!done)
+      return;
+    jump_at = cycle;
+    foreach (stale[channel]) begin
+      for (int packet = 0; packet < 3; packet++)
+        send(channel, make_snippet(channel, stale[channel], 40'(16000 + 160 * packet), 8));
+    end
+    drain(2000);
+    foreach (stale[channel]) begin
+      if (record_since(stale[channel], jump_at))
+        $display("wrap: scrub: %h, stamp %05h, tracked again in round %05h after the jump",
+                 stale[channel], mark, target);
+      else
+        fail($sformatf("flow %h, stamp %05h, was skipped after the jump to round %05h",
+                       stale[channel], mark, target));
+    end
+    check_counters();
+  endtask
+
   // watchdog
   longint watchdog_ns = 100_000;
   int seed = 1;
@@ -1639,6 +1839,7 @@ module ffx_top_tb;
       "resets": test_resets();
       "crossing": test_crossing();
       "backpressure": test_backpressure();
+      "wrap": test_wrap();
       default: fail({"unknown test ", test_name});
     endcase
     model.finish(cycle);
