@@ -8,7 +8,7 @@ FLAT_OUT ?= build/flat_timing
 FLAT_BROKEN := $(FLAT_OUT)/broken
 FLAT_STEP = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tools/layout/flat_timing.sh
 
-.PHONY: flat-timing flat-timing-broken
+.PHONY: flat-timing flat-timing-broken flat-timing-eco
 
 # It reads the final netlists and SPEF of both levels as they stand and does
 # not rebuild them. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_NETLIST and
@@ -39,5 +39,13 @@ flat-timing-broken:
 	  echo "flat_timing passed an SDC line that names no port"; exit 1; fi
 	grep -E '^result .* reasons [a-z,]*sdc' $(FLAT_BROKEN)/unknown_port/func_SS.rpt
 	@echo "flat_timing: every broken input failed"
+
+# The same on the kit update ECO's netlists and parasitics, timed with the
+# updated kit's Liberty
+flat-timing-eco:
+	FLOW_HOME=$(KIT_HOME) THREADS=$(THREADS) FLAT_OUT=build/flat_timing_eco \
+	  FLAT_TOP_NETLIST=build/ffx_top_eco/6_final.v FLAT_TOP_SPEF=build/ffx_top_eco/6_final.spef \
+	  FLAT_SLICE_NETLIST=build/ffx_slice_eco/6_final.v FLAT_SLICE_SPEF=build/ffx_slice_eco/6_final.spef \
+	  tools/layout/flat_timing.sh
 
 .DEFAULT_GOAL := $(flat_default_goal)
