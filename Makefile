@@ -181,9 +181,10 @@ ci-slice: $(SLICE_BUILD)/3_place.odb
 ci:
 	scripts/ci.sh
 
-# Every level from a clean checkout to GDS, then the sign-off command on each
-# level and the project's own checks. Its failures are the next work.
-signoff: views-slice images-slice final-top images-top
+# Every level from a clean checkout to GDS, and the kit update's ECO of each,
+# then the sign-off command on each level and the project's own checks. Its
+# failures are the next work.
+signoff: views-slice images-slice final-top images-top kit-update views-slice-eco eco-slice eco-top images-eco
 	scripts/signoff.sh
 
 # Top, synthesized with the slices as black boxes
@@ -210,4 +211,5 @@ clean-slice:
 
 FORCE:
 
+include tools/eco.mk
 include checks.mk

@@ -178,4 +178,81 @@ check-wrap:
 check-wrap-broken:
 	BUILD_DIR=$(WRAP_BUILD) tests/wrap/run_broken.sh
 
+# Kit update ECO targets: no banned cell in any final netlist (the slices'
+# netlist inside the top too), and every macro and slice where the signed
+# layout has it. They judge the files as they stand.
+ECO_CHECK := python3 scripts/check_eco.py --banned build/kit/banned_cells.txt
+ECO_NETLISTS := --netlist slice=build/ffx_slice_eco/6_final.v --netlist top=build/ffx_top_eco/6_final.v \
+	--netlist top_slices=build/ffx_slice_eco/views/ffx_slice.v
+ECO_LAYOUTS := --layout slice=build/ffx_slice/6_final.def,build/ffx_slice_eco/6_final.def \
+	--layout top=build/ffx_top/6_final.def,build/ffx_top_eco/6_final.def
+ECO_BROKEN := $(CHECK_BUILD)/broken_eco
+
+.PHONY: check-eco check-eco-broken check-kit-broken
+
+check-eco:
+	$(ECO_CHECK) $(ECO_NETLISTS) $(ECO_LAYOUTS)
+
+# The signed netlists hold banned cells, and a copy of the top with one
+# memory moved by a site must fail the place check.
+check-eco-broken:
+	@mkdir -p $(ECO_BROKEN)
+	if $(ECO_CHECK) --netlist signed_slice=build/ffx_slice/6_final.v --netlist signed_top=build/ffx_top/6_final.v \
+	  $(ECO_LAYOUTS) > $(ECO_BROKEN)/signed_netlists.log 2>&1; then \
+	  echo "check_eco passed the signed netlists"; exit 1; fi
+	grep -E '^check_eco: FAIL signed_slice: [0-9]+ of' $(ECO_BROKEN)/signed_netlists.log
+	grep -E '^check_eco: FAIL signed_top: [0-9]+ of' $(ECO_BROKEN)/signed_netlists.log
+	perl -pe 's/(fakeram_256x64 \+ FIXED \( )(\d+)/$$1.($$2 + 54)/e if !$$moved && /fakeram_256x64 \+ FIXED/ && ++$$moved' \
+	  build/ffx_top_eco/6_final.def > $(ECO_BROKEN)/moved_memory.def
+	! cmp -s build/ffx_top_eco/6_final.def $(ECO_BROKEN)/moved_memory.def
+	if $(ECO_CHECK) $(ECO_NETLISTS) --layout top=build/ffx_top/6_final.def,$(ECO_BROKEN)/moved_memory.def \
+	  > $(ECO_BROKEN)/moved_memory.log 2>&1; then \
+	  echo "check_eco passed a moved memory"; exit 1; fi
+	grep -E '^check_eco: FAIL top: 1 of [0-9]+ blocks differ' $(ECO_BROKEN)/moved_memory.log
+	rm -f $(ECO_BROKEN)/moved_memory.def
+
+# The kit update must stop on a Liberty folder without a flavour and on a
+# layer RC file without M5, and the cell map on a rebuild that differs from
+# its cell.
+KIT_BROKEN := $(ECO_BROKEN)/kit
+
+check-kit-broken: $(ECO_CELL_MAP)
+	rm -rf $(KIT_BROKEN) && mkdir -p $(KIT_BROKEN)/no_slvt/lib/NLDM $(KIT_BROKEN)/no_m5/lib
+	for file in $(PLATFORM_DIR)/*; do ln -s $$file $(KIT_BROKEN)/no_slvt/; done
+	rm $(KIT_BROKEN)/no_slvt/lib
+	for file in $(NLDM)/*; do case $$file in *_SLVT_*) ;; *) ln -s $$file $(KIT_BROKEN)/no_slvt/lib/NLDM/ ;; esac; done
+	if python3 scripts/kit_update.py --platform $(KIT_BROKEN)/no_slvt --out $(KIT_BROKEN)/no_slvt_out \
+	  --banned $(KIT_BROKEN)/no_slvt.txt > $(KIT_BROKEN)/no_slvt.log 2>&1; then \
+	  echo "kit_update passed a kit without SLVT"; exit 1; fi
+	grep 'error: no Liberty for AO SLVT' $(KIT_BROKEN)/no_slvt.log
+	for file in $(PLATFORM_DIR)/*; do ln -s $$file $(KIT_BROKEN)/no_m5/; done
+	rm $(KIT_BROKEN)/no_m5/setRC.tcl $(KIT_BROKEN)/no_m5/lib
+	ln -s $(abspath $(KIT_PLATFORM))/lib/NLDM $(KIT_BROKEN)/no_m5/lib/NLDM
+	grep -v -- '-layer M5 ' $(PLATFORM_DIR)/setRC.tcl > $(KIT_BROKEN)/no_m5/setRC.tcl
+	if python3 scripts/kit_update.py --platform $(KIT_BROKEN)/no_m5 --out $(KIT_BROKEN)/no_m5_out \
+	  --banned $(KIT_BROKEN)/no_m5.txt > $(KIT_BROKEN)/no_m5.log 2>&1; then \
+	  echo "kit_update passed a layer RC file without M5"; exit 1; fi
+	grep 'error: setRC.tcl: no capacitance found for M5' $(KIT_BROKEN)/no_m5.log
+	sed 's/Y=AOI21x1(A1=C1,A2=C2,B=n1)/Y=AOI21x1(A1=C1,A2=C1,B=n1)/' flow/eco/rebuild_table.txt > $(KIT_BROKEN)/rebuild_table.txt
+	! cmp -s flow/eco/rebuild_table.txt $(KIT_BROKEN)/rebuild_table.txt
+	if python3 scripts/eco_cell_map.py --original $(NLDM) --updated $(KIT_PLATFORM)/lib/NLDM \
+	  --table $(KIT_BROKEN)/rebuild_table.txt --out $(KIT_BROKEN)/map.txt > $(KIT_BROKEN)/map.log 2>&1; then \
+	  echo "eco_cell_map passed a wrong rebuild"; exit 1; fi
+	grep 'the rebuild differs at Y' $(KIT_BROKEN)/map.log
+	rm -rf $(KIT_BROKEN)/no_slvt_out $(KIT_BROKEN)/no_m5_out
+	@echo "kit update: every broken input failed"
+
+# The ECO's sign-off configurations follow the signed ones.
+.PHONY: eco-configs check-eco-configs
+eco-configs:
+	python3 scripts/eco_config.py ffx_slice --signed signoff/ffx_slice.toml --out signoff/ffx_slice_eco.toml
+	python3 scripts/eco_config.py ffx_top --signed signoff/ffx_top.toml --out signoff/ffx_top_eco.toml
+
+check-eco-configs:
+	@mkdir -p $(ECO_BROKEN)
+	python3 scripts/eco_config.py ffx_slice --signed signoff/ffx_slice.toml --out $(ECO_BROKEN)/ffx_slice_eco.toml
+	python3 scripts/eco_config.py ffx_top --signed signoff/ffx_top.toml --out $(ECO_BROKEN)/ffx_top_eco.toml
+	cmp $(ECO_BROKEN)/ffx_slice_eco.toml signoff/ffx_slice_eco.toml
+	cmp $(ECO_BROKEN)/ffx_top_eco.toml signoff/ffx_top_eco.toml
+
 .DEFAULT_GOAL := $(checks_default_goal)

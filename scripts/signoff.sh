@@ -1,5 +1,6 @@
 #!/bin/bash
-# Sign-off of every level, slice first, then the project's own checks.
+# Sign-off of every level, slice first, then the project's own checks, then
+# the same for the late kit update's ECO.
 # Each run has its own output folder, and the last line counts the steps.
 set -u
 cd "$(dirname "$0")/.."
@@ -50,8 +51,20 @@ step scan_broken tests/scan/run_broken.sh
 step slice_xcheck tests/xcheck/run_slice.sh
 step top_xcheck tests/xcheck/run_top.sh
 
+# The late kit update: each level's ECO on its signed database, then the
+# ECO's own targets and the project's checks on the ECO netlists
+step slice_eco_signoff signoff run signoff/ffx_slice_eco.toml -j "$jobs" "${record[@]}" --out build/signoff/ffx_slice_eco
+step top_eco_signoff signoff run signoff/ffx_top_eco.toml -j "$jobs" "${record[@]}" --out build/signoff/ffx_top_eco
+step eco_configs make check-eco-configs
+step eco_targets make check-eco
+step eco_targets_broken make check-eco-broken check-kit-broken
+step eco_flat_timing make THREADS="$jobs" flat-timing-eco
+step eco_slice_scan env SLICE_NETLIST=build/ffx_slice_eco/6_final.v BUILD_DIR=build/scan/ffx_slice_eco tests/scan/run.sh slice
+step eco_top_scan env SLICE_NETLIST=build/ffx_slice_eco/6_final.v TOP_NETLIST=build/ffx_top_eco/6_final.v \
+    BUILD_DIR=build/scan/ffx_top_eco tests/scan/run.sh top
+
 echo "signoff: ${passed} passed, ${failed} failed"
-for level in ffx_slice ffx_top; do
+for level in ffx_slice ffx_top ffx_slice_eco ffx_top_eco; do
     tail -1 "build/signoff/${level}/report.txt" 2>/dev/null || true
 done
 [ "$failed" -eq 0 ]
