@@ -217,17 +217,15 @@ check-eco-broken:
 KIT_BROKEN := $(ECO_BROKEN)/kit
 
 check-kit-broken: $(ECO_CELL_MAP)
-	rm -rf $(KIT_BROKEN) && mkdir -p $(KIT_BROKEN)/no_slvt/lib/NLDM $(KIT_BROKEN)/no_m5/lib
-	for file in $(PLATFORM_DIR)/*; do ln -s $$file $(KIT_BROKEN)/no_slvt/; done
-	rm $(KIT_BROKEN)/no_slvt/lib
+	rm -rf $(KIT_BROKEN) && mkdir -p $(KIT_BROKEN)/no_slvt $(KIT_BROKEN)/no_m5
+	for file in $(PLATFORM_DIR)/*; do case $${file##*/} in lib) ;; *) ln -s $$file $(KIT_BROKEN)/no_slvt/ ;; esac; done
+	mkdir -p $(KIT_BROKEN)/no_slvt/lib/NLDM
 	for file in $(NLDM)/*; do case $$file in *_SLVT_*) ;; *) ln -s $$file $(KIT_BROKEN)/no_slvt/lib/NLDM/ ;; esac; done
 	if python3 scripts/kit_update.py --platform $(KIT_BROKEN)/no_slvt --out $(KIT_BROKEN)/no_slvt_out \
 	  --banned $(KIT_BROKEN)/no_slvt.txt > $(KIT_BROKEN)/no_slvt.log 2>&1; then \
 	  echo "kit_update passed a kit without SLVT"; exit 1; fi
 	grep 'error: no Liberty for AO SLVT' $(KIT_BROKEN)/no_slvt.log
-	for file in $(PLATFORM_DIR)/*; do ln -s $$file $(KIT_BROKEN)/no_m5/; done
-	rm $(KIT_BROKEN)/no_m5/setRC.tcl $(KIT_BROKEN)/no_m5/lib
-	ln -s $(abspath $(KIT_PLATFORM))/lib/NLDM $(KIT_BROKEN)/no_m5/lib/NLDM
+	for file in $(PLATFORM_DIR)/*; do case $${file##*/} in setRC.tcl) ;; *) ln -s $$file $(KIT_BROKEN)/no_m5/ ;; esac; done
 	grep -v -- '-layer M5 ' $(PLATFORM_DIR)/setRC.tcl > $(KIT_BROKEN)/no_m5/setRC.tcl
 	if python3 scripts/kit_update.py --platform $(KIT_BROKEN)/no_m5 --out $(KIT_BROKEN)/no_m5_out \
 	  --banned $(KIT_BROKEN)/no_m5.txt > $(KIT_BROKEN)/no_m5.log 2>&1; then \
