@@ -30,6 +30,14 @@ $(ECO_CELL_MAP): $(KIT)/map.inputs
 	python3 scripts/eco_cell_map.py --original $(NLDM) --updated $(KIT_PLATFORM)/lib/NLDM \
 	  --table flow/eco/rebuild_table.txt --out $@
 
+# The synthesized netlists in the update's cells, which the ECO's sign-off
+# compares the final netlists with
+# $(call eco_netlist,IN,OUT)
+define eco_netlist
+	@mkdir -p $(dir $(2))
+	python3 scripts/eco_netlist.py --map $(ECO_CELL_MAP) --table flow/eco/rebuild_table.txt --out $(2) $(1)
+endef
+
 # $(call eco_stage,LEVEL,DESIGN,BUILD,SCRIPT,NETLIST,SDC,LOG,START)
 define eco_stage
 	@mkdir -p $(3)/logs $(3)/reports
@@ -68,7 +76,10 @@ $(SLICE_ECO_BUILD)/6_final.gds: $(SLICE_ECO_BUILD)/6_final_gds.inputs
 	  -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='fake.*' -rd out_file=$@ \
 	  > $(SLICE_ECO_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(SLICE_ECO_BUILD)/logs/6_final_gds.log; exit 1; }
 
-eco-slice: $(SLICE_ECO_BUILD)/6_final.odb $(SLICE_ECO_BUILD)/6_final.gds
+$(SLICE_ECO_BUILD)/1_synth.v: $(SLICE_NETLIST) $(ECO_CELL_MAP) scripts/eco_netlist.py
+	$(call eco_netlist,$(SLICE_NETLIST),$@)
+
+eco-slice: $(SLICE_ECO_BUILD)/6_final.odb $(SLICE_ECO_BUILD)/6_final.gds $(SLICE_ECO_BUILD)/1_synth.v
 
 # The slice ECO's views for the top, each corner's Liberty in a session of
 # its own
@@ -139,7 +150,10 @@ $(TOP_ECO_BUILD)/6_final.gds: $(TOP_ECO_BUILD)/6_final_gds.inputs
 	  -rd gds_files="$(TOP_CELL_GDS)" -rd block_gds_files="$(TOP_ECO_SLICE_GDS)" -rd allow_empty='fake.*' \
 	  -rd out_file=$@ > $(TOP_ECO_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(TOP_ECO_BUILD)/logs/6_final_gds.log; exit 1; }
 
-eco-top: $(TOP_ECO_BUILD)/6_final.odb $(TOP_ECO_BUILD)/6_final.gds
+$(TOP_ECO_BUILD)/1_synth.v: $(TOP_NETLIST) $(ECO_CELL_MAP) scripts/eco_netlist.py
+	$(call eco_netlist,$(TOP_NETLIST),$@)
+
+eco-top: $(TOP_ECO_BUILD)/6_final.odb $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_BUILD)/1_synth.v
 
 # Pictures of the routed ECO layouts
 images-eco: $(SLICE_ECO_BUILD)/images/routed.png $(TOP_ECO_BUILD)/images/routed.png
