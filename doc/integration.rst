@@ -224,9 +224,43 @@ Late kit update
 The late kit update bans every cell below 1x drive and raises wire
 capacitance by 12% on M1 to M7. It is applied as an ECO on the signed
 database of each level, slice first. Outlines, pins and macro placement stay
-as signed, so the LEF abstracts keep their geometry and the floorplan of the
-top stays valid, while the Liberty, netlist, SPEF and GDS views are
-delivered again. The ECO stages are not written yet.
+as signed, so the LEF abstract keeps its geometry and the top's floorplan
+stays valid, while the Liberty, netlist, SPEF and GDS views are delivered
+again from ``build/ffx_slice_eco/views`` and ``build/ffx_top_eco``.
+
+``scripts/kit_update.py`` writes the updated kit under ``build/kit`` from the
+installed platform at build time, and no file of the kit is committed. Its
+rule for "below 1x drive" is a drive suffix below x1 (xp2, xp25, xp33, xp5,
+xp67 and xp75) on a cell that has an output pin. Fill and tap cells have no
+output, so they stay. The rule removes the same 61 of 202 cells in each of
+LVT, RVT and SLVT, at SS, TT and FF:
+
+  A2O1A1Ixp33, A2O1A1O1Ixp25, AOI211xp5, AOI21xp33, AOI21xp5, AOI221xp5,
+  AOI222xp33, AOI22xp33, AOI22xp5, AOI311xp33, AOI31xp33, AOI31xp67,
+  AOI321xp33, AOI322xp5, AOI32xp33, AOI331xp33, AOI332xp33, AOI333xp33,
+  AOI33xp33, HAxp5, HB1xp67, HB2xp67, HB3xp67, HB4xp67, INVxp33, INVxp67,
+  MAJIxp5, NAND2xp33, NAND2xp5, NAND2xp67, NAND3xp33, NAND4xp25, NAND4xp75,
+  NAND5xp2, NOR2xp33, NOR2xp67, NOR3xp33, NOR4xp25, NOR4xp75, NOR5xp2,
+  O2A1O1Ixp33, O2A1O1Ixp5, OAI211xp5, OAI21xp33, OAI21xp5, OAI221xp5,
+  OAI222xp33, OAI22xp33, OAI22xp5, OAI311xp33, OAI31xp33, OAI31xp67,
+  OAI321xp33, OAI322xp33, OAI32xp33, OAI331xp33, OAI332xp33, OAI333xp33,
+  OAI33xp33, XNOR2xp5 and XOR2xp5.
+
+The wire capacitance rises in the flow's layer RC (``setRC.tcl``, the
+per-layer values and the default signal and clock wires) and in both
+capacitance columns of every table of M1 to M7 in the extraction rules, which
+the sign-off command's ECO configurations take as their corners' rules.
+
+Each banned instance becomes the allowed cell with the same pins and output
+functions and the least area, in its own flavour. Twenty-five cells have such
+a cell: the x1 size of AOI211, AOI21, AOI221, AOI22, INV, NAND2, NAND3,
+NOR2, NOR3, OAI21 and OAI22, XNOR2x2 and XOR2x2 (smaller than their x1), and
+BUFx2 for the four hold buffers. The other 36 cells, 31 functions, are
+rebuilt from two or three allowed cells as the table in
+``flow/eco/rebuild_table.txt`` gives (for example HAxp5 as NAND2x1 and
+XNOR2x2, MAJIxp5 as MAJx2 and INVx1, AOI322xp5 as AO32x1 and AOI21x1).
+``scripts/eco_cell_map.py`` compares every rebuild with its banned cell on
+all input values before the ECO runs.
 
 Status
 ------

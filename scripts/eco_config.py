@@ -2,8 +2,9 @@
 """Write the kit update ECO's sign-off configuration of a level from the signed one.
 
 The ECO keeps every setting of the signed level and changes only what the
-update moves: the locked limits file, the final files, the corners' Liberty
-and extraction rules, the slice's views at the top, and the [frozen] table.
+update moves: the locked limits file, the synthesized netlist (in the
+update's cells) and the final files, the corners' Liberty and extraction
+rules, the slice's views at the top, and the [frozen] table.
 """
 
 import argparse
@@ -24,6 +25,7 @@ LEVELS = {
     "ffx_slice": {
         "replace": [
             ('include = "signoff/ffx_slice.limits.toml"', 'include = "signoff/ffx_slice_eco.limits.toml"'),
+            ('synth = "build/ffx_slice/1_synth.v"', 'synth = "build/ffx_slice_eco/1_synth.v"'),
             ('def = "build/ffx_slice/6_final.def"', 'def = "build/ffx_slice_eco/6_final.def"'),
             ('gds = "build/ffx_slice/6_final.gds"', 'gds = "build/ffx_slice_eco/6_final.gds"'),
         ],
@@ -33,6 +35,7 @@ LEVELS = {
         "replace": [
             ('include = "signoff/ffx_top.limits.toml"', 'include = "signoff/ffx_top_eco.limits.toml"'),
             ('slice_views = "build/ffx_slice/views"', 'slice_views = "build/ffx_slice_eco/views"'),
+            ('synth = "build/ffx_top/1_synth.v"', 'synth = "build/ffx_top_eco/1_synth.v"'),
             ('def = "build/ffx_top/6_final.def"', 'def = "build/ffx_top_eco/6_final.def"'),
             ('gds = "build/ffx_top/6_final.gds"', 'gds = "build/ffx_top_eco/6_final.gds"'),
             ('lib = { slow = "$slice_views/ffx_slice_SS.lib"',
