@@ -45,6 +45,17 @@ step top_early signoff run signoff/ffx_top.toml --early build/ffx_top/1_synth.v 
 step slice_xcheck tests/xcheck/run_slice.sh
 step top_xcheck tests/xcheck/run_top.sh
 
+# The round stamp across its wrap, and the broken lookups it must catch
+step round_wrap make check-wrap
+step round_wrap_broken make check-wrap-broken
+
+# The kit update, its cell map and the ECO's configurations, with the broken
+# inputs that the update's scripts must refuse
+step kit_update make kit-update check-eco-configs
+step kit_update_broken make check-kit-broken
+step slice_eco_lock signoff run signoff/ffx_slice_eco.toml --only lock -j "$jobs" --out build/signoff/ci_slice_eco_lock
+step top_eco_lock signoff run signoff/ffx_top_eco.toml --only lock -j "$jobs" --out build/signoff/ci_top_eco_lock
+
 # Listed misses: each must still fail and stand in signoff/pending under its
 # own name. One that passes has a stale row, which fails the landing.
 shopt -s nullglob

@@ -4,6 +4,7 @@ set corners {SS FF}
 source [file dirname [info script]]/../common/corners.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/hooks.tcl
 source $flow_dir/eco/settings.tcl
 if {$::env(FLOW_LEVEL) eq "top"} {
     read_lef $::env(SLICE_LEF)
@@ -31,17 +32,22 @@ estimate_parasitics -global_routing
 report_stage eco_2_before
 
 # Repair
-# Setup keeps the sign-off's 30 ps uncertainty and some room for what
-# detailed routing takes; hold keeps the margin of the signed build. Logic is
-# not rebuilt and standing cells are not moved, so that the ECO stays a
-# change of sizes and buffers around the rebuilt cells.
+# Setup keeps some room for what detailed routing takes, and hold keeps the
+# margin of the signed build. Logic is not rebuilt and standing cells are not
+# moved, so that the ECO stays a change of sizes and buffers around the
+# rebuilt cells. The top takes the signed build's repair hooks.
 set setup_margin $eco_setup_margin
 set hold_margin $eco_hold_margin
 set repair_options {-skip_remap -skip_cell_moves -skip_placing_again}
+set hold_repair_options {}
+if {$::env(FLOW_LEVEL) eq "top"} {
+    flow_hook top/repair
+    flow_hook top/hold_repair
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
-repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options {*}$hold_repair_options
 
 # Legalize
 # Cells that repair left as they were are locked.

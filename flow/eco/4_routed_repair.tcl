@@ -4,6 +4,7 @@ set corners {SS FF}
 source [file dirname [info script]]/../common/corners.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/hooks.tcl
 source $flow_dir/eco/settings.tcl
 if {$::env(FLOW_LEVEL) eq "top"} {
     read_lef $::env(SLICE_LEF)
@@ -31,11 +32,16 @@ report_stage eco_3_route
 # Repair
 # Only what misses on the extracted wires is repaired, with the margins of
 # sign-off's fast and slow corners; standing cells are not moved.
+set hold_repair_options {-skip_placing_again}
+if {$::env(FLOW_LEVEL) eq "top"} {
+    flow_hook top/repair
+    flow_hook top/hold_repair
+}
 lassign [split $signal_layers -] bottom_layer top_layer
 repair_routed_timing -setup_margin $eco_routed_setup_margin -hold_margin $eco_routed_hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -repair_args {-skip_remap -skip_cell_moves -skip_placing_again} \
-    -hold_args {-skip_placing_again} \
+    -hold_args $hold_repair_options \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
 check_flow_rules {VDD VSS}
