@@ -13,6 +13,20 @@ ffx_slice,setup_slack_ns,0.072832
 ffx_slice,synth_cells,39569
 ffx_slice,timed_endpoints,41904
 ffx_slice,wire_length_um,299727
+ffx_slice_eco,bench_beats_per_kcycle,1000
+ffx_slice_eco,cell_area_um2,8325.89
+ffx_slice_eco,core_area_um2,18708.5
+ffx_slice_eco,die_area_um2,19306.5
+ffx_slice_eco,excepted_endpoints,8
+ffx_slice_eco,exceptions,3
+ffx_slice_eco,hold_slack_ns,0.007847
+ffx_slice_eco,max_delays_ns,11
+ffx_slice_eco,period_ns,1
+ffx_slice_eco,power_mw,69.8255
+ffx_slice_eco,setup_slack_ns,0.05793
+ffx_slice_eco,synth_cells,41833
+ffx_slice_eco,timed_endpoints,41904
+ffx_slice_eco,wire_length_um,306431
 ffx_top,bench_beats_per_kcycle,1000
 ffx_top,cell_area_um2,7878.99
 ffx_top,core_area_um2,113549
