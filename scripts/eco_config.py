@@ -58,11 +58,12 @@ def corners():
 
 def frozen(start):
     return [
-        "# The ECO starts from the signed database. Ports, pin shapes, pin order",
-        "# and the outline hold; cells are swapped, rebuilt, added and moved.",
+        "# The ECO starts from the signed database. Ports, pin shapes, pin order,",
+        "# the outline and the clock tree hold; other cells are swapped, rebuilt,",
+        "# added and moved.",
         "[frozen]",
         'start = "%s"' % start,
-        'keep = ["ports", "pins", "pin_order", "outline"]',
+        'keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]',
         'reason = "the late kit update is an ECO on the signed database: banned cells are swapped or rebuilt from allowed cells, then timing is repaired and the touched nets are routed again"',
     ]
 
