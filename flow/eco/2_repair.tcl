@@ -45,7 +45,7 @@ if {$::env(FLOW_LEVEL) eq "top"} {
     flow_hook top/hold_repair
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options {*}$hold_repair_options
 

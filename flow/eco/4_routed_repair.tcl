@@ -29,6 +29,40 @@ foreach scene $corners {
 }
 report_stage eco_3_route
 
+# Slew and load
+# Where the level keeps a margin, nets within it of their slew or load limit
+# on the extracted wires are repaired first, and only the cells that this
+# changes are placed and routed again.
+if {$eco_slew_margin > 0 || $eco_cap_margin > 0} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+    extract_parasitics -ext_model_file $rules
+    write_spef $build/eco_3_route.spef
+    foreach scene $corners {
+        read_spef -corner $scene $build/eco_3_route.spef
+    }
+}
+
 # Repair
 # Only what misses on the extracted wires is repaired, with the margins of
 # sign-off's fast and slow corners; standing cells are not moved.
@@ -42,6 +76,7 @@ repair_routed_timing -setup_margin $eco_routed_setup_margin -hold_margin $eco_ro
     -extract_args [list -ext_model_file $rules] \
     -repair_args {-skip_remap -skip_cell_moves -skip_placing_again} \
     -hold_args $hold_repair_options \
+    -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
 check_flow_rules {VDD VSS}
