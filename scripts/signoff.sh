@@ -59,6 +59,10 @@ step eco_configs make check-eco-configs
 step eco_targets make check-eco
 step eco_targets_broken make check-eco-broken check-kit-broken
 step eco_flat_timing make THREADS="$jobs" flat-timing-eco
+step eco_top_layout make check-top CHECK_TOP_DEF=build/ffx_top_eco/6_final.def \
+    CHECK_SLICE_LEF=build/ffx_slice_eco/views/ffx_slice.lef CHECK_BUILD=build/checks_eco
+step eco_cells make check-cells-slice check-cells-top CHECK_SLICE_DEF=build/ffx_slice_eco/6_final.def \
+    CHECK_TOP_DEF=build/ffx_top_eco/6_final.def CHECK_SLICE_LEF=build/ffx_slice_eco/views/ffx_slice.lef CHECK_BUILD=build/checks_eco
 step eco_slice_scan env SLICE_NETLIST=build/ffx_slice_eco/6_final.v BUILD_DIR=build/scan/ffx_slice_eco tests/scan/run.sh slice
 step eco_top_scan env SLICE_NETLIST=build/ffx_slice_eco/6_final.v TOP_NETLIST=build/ffx_top_eco/6_final.v \
     BUILD_DIR=build/scan/ffx_top_eco tests/scan/run.sh top
