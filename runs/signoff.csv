@@ -41,3 +41,17 @@ ffx_top,setup_slack_ns,0.116065
 ffx_top,synth_cells,31720
 ffx_top,timed_endpoints,51716
 ffx_top,wire_length_um,427273
+ffx_top_eco,bench_beats_per_kcycle,1000
+ffx_top_eco,cell_area_um2,8730.24
+ffx_top_eco,core_area_um2,113549
+ffx_top_eco,die_area_um2,115050
+ffx_top_eco,excepted_endpoints,828
+ffx_top_eco,exceptions,7
+ffx_top_eco,hold_slack_ns,0.008351
+ffx_top_eco,max_delays_ns,1
+ffx_top_eco,period_ns,1
+ffx_top_eco,power_mw,322.219
+ffx_top_eco,setup_slack_ns,0.108528
+ffx_top_eco,synth_cells,35099
+ffx_top_eco,timed_endpoints,51716
+ffx_top_eco,wire_length_um,442155
