@@ -150,7 +150,13 @@ test, assertion or run that covers it. Runs are named by testbench
        flow is seen, and expire after the idle timeout. A scrubber clears
        them in unused table cycles before the stamp wraps.
      - top ``idle`` (done entry expires, a renewed one stays), top ``collide``
-       (untracked entry expires). No test yet of the stamp's wrap.
+       (untracked entry expires), and the top's directed ``wrap`` run
+       (``make check-wrap``), which preloads the round counter a few rounds
+       before its wrap: a done entry closed in the last round before the
+       wrap expires after the timeout, a renewed one stays, and entries left
+       idle are cleared by the scrubber before the counter comes back to
+       their stamp. It fails on a lookup without the wrap term and on a
+       scrubber that never clears.
    * - 17
      - At ``MERGE_W`` = 16, a 16-beat snippet followed by an 8-beat one put
        the second merge five cycles past its deadline.

@@ -756,10 +756,38 @@ Late kit update
 The update removes every cell with a drive below 1x (the xp-sized cells,
 fill and tap cells aside) and raises wire capacitance by 12% on M1 to M7. A
 build script writes the updated Liberty and extraction files from the
-installed kit. The ECO is a scripted stage on each signed database. It swaps
-each banned instance to the smallest allowed cell of the same function,
-rebuilds functions that have no such cell, legalizes only the changed cells,
-repairs timing with allowed cells and reroutes. The slice goes first and its
-new views feed the top's ECO. Outlines, pins and macro placement stay as
-signed. The counter band's density limit and the slack kept at sign-off are
-there for this step.
+installed kit (integration notes, "Late kit update"). The ECO is a set of
+scripted stages on each signed ``6_final`` database, slice first, whose new
+views feed the top's ECO. Outlines, pins and macro placement stay as signed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+   * - ``eco_1_edit``
+     - Fillers out, each banned instance swapped to the smallest allowed
+       cell of its function or rebuilt from allowed cells, then legalized
+       with every unchanged cell locked
+   * - ``eco_2_repair``
+     - Repair of slew, capacitance, setup (20 ps margin) and hold (6 ps at
+       the slice, 16 ps at the top) on global routes, with allowed cells,
+       no logic rebuilt and no standing cell moved. The top keeps 15% of
+       each slew limit and 10% of each load limit in hand.
+   * - ``eco_3_route``
+     - Detailed routing of the nets whose pins changed, around the wires
+       that still serve
+   * - ``5_route``
+     - The last repairs on extracted wires, only where a path misses (and
+       at the top, where a net is within its slew or load margin)
+   * - ``6_1_fill`` onwards
+     - The signed flow's own fill, final and view stages
+
+The swaps make most small gates larger. At the slice the cell area grows
+from 7,400 to 8,326 um2 and the counter band's cell density from 41% to
+46%, well under the 70% that the floorplan held it to, so every
+rebuilt and swapped cell found a place within 2.9 um. The 30 ps of setup
+slack kept at sign-off covered what the update took: setup slack at SS went
+from +72.8 to +57.9 ps in the slice and from +116.1 to +108.5 ps at the top
+(run r11).
+

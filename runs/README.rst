@@ -130,3 +130,25 @@ register files' typical-only timing view are estimates.
      - 50,149 and 51,746 placed
      - 127.0 x 152.0 and 268.2 x 429.0 die
      - ``r10_clean_signoff.rst``
+   * - r11
+     - ``ffx_slice_eco``, kit update
+     - GDS, full sign-off (PASS)
+     - +0.058
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 41,833 (synthesis in the update's cells), 53,125 placed
+     - 127.0 x 152.0 die, 56.9%
+     - ``r11_kit_update_eco.rst``
+   * - r11
+     - ``ffx_top_eco``, kit update
+     - GDS, full sign-off (PASS)
+     - +0.109
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 35,099 (synthesis in the update's cells), 55,398 placed
+     - 268.2 x 429.0 die
+     - ``r11_kit_update_eco.rst``
