@@ -3,10 +3,17 @@ r11: the late kit update as an ECO of both signed levels
 
 The late kit update bans every cell below 1x drive and raises wire
 capacitance by 12% on M1 to M7. This run carried it through as an ECO on the
-signed databases of run r09, which make rebuilds byte for byte from the
-frozen scripts, and signed off both ECO configurations. The frozen build was
-signed off again under the changed lock, whose new die-area goals it meets.
-Every layout run used eight threads.
+signed databases of run r09, which make rebuilds from the frozen scripts,
+and signed off both ECO configurations. The frozen build was signed off
+again under the changed lock, whose new die-area goals it meets. Every
+layout run used eight threads.
+
+A fresh clone at commit c62d041 with an empty build folder then ran ``make
+THREADS=8 views-slice final-top kit-update views-slice-eco eco-slice
+eco-top`` (11 minutes). Every DEF, netlist, SPEF and Liberty view of both
+signed levels and both ECOs, the kit's banned list and the cell map came out
+byte for byte as in the signed runs. The GDS files differ only in the time
+stamps of their library and cell records (no other GDS record differs).
 
 Before the ECO, the top's testbench got a directed ``wrap`` run for review
 row 16 (``make check-wrap``). It preloads the lookup's round counter a few
