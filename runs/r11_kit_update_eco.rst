@@ -61,7 +61,7 @@ ECO stages
      - 24,525 and 2,068
      - 15,659 and 460
    * - Detailed route, violations left
-     - 136 s, 0
+     - 78 s, 0
      - 9 s, 0
    * - Repair on extracted wires
      - nothing to repair
