@@ -15,7 +15,11 @@ signed levels and both ECOs, the kit's banned list and the cell map came out
 byte for byte as in the signed runs. The GDS files differ only in the time
 stamps of their library and cell records (no other GDS record differs).
 CI (``.ci/run`` with an empty home folder) passed in another fresh clone at
-the same commit, 14 steps in 22 minutes.
+the same commit, 14 steps in 22 minutes. In the first clone, brought to
+commit bb27a01 (make found nothing to rebuild), both ECO configurations were
+signed off again one after the other: ``ffx_slice_eco`` SIGNOFF PASS (30
+checks) and ``ffx_top_eco`` SIGNOFF PASS (31 checks), each with the record
+check finding every main figure within 2% of the recorded ones.
 
 Before the ECO, the top's testbench got a directed ``wrap`` run for review
 row 16 (``make check-wrap``). It preloads the lookup's round counter a few
