@@ -22,6 +22,9 @@ define content_stamp
 endef
 
 # Slice
+# The product synthesis scripts; a report-only script beside them is left out.
+SYNTH_SCRIPTS := tools/synth/common.tcl tools/synth/ffx_slice.tcl tools/synth/ffx_top.tcl
+
 SLICE := ffx_slice
 SLICE_BUILD := build/ffx_slice
 SLICE_RTL := $(call design_files,designs/ffx_slice.json)
@@ -35,7 +38,7 @@ SLICE_REFERENCE := $(SLICE_BUILD)/1_synth_reference.v
 synth-slice: $(SLICE_NETLIST)
 
 $(SLICE_BUILD)/1_synth.inputs: FORCE
-	$(call content_stamp,$@,$(SLICE_RTL) $(SLICE_CONSTRAINTS) $(wildcard tools/synth/*.tcl) tools/flow.mk)
+	$(call content_stamp,$@,$(SLICE_RTL) $(SLICE_CONSTRAINTS) $(SYNTH_SCRIPTS) tools/flow.mk)
 
 $(SLICE_NETLIST): $(SLICE_BUILD)/1_synth.inputs
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
@@ -184,7 +187,7 @@ ci:
 # Every level from a clean checkout to GDS, and the kit update's ECO of each,
 # then the sign-off command on each level and the project's own checks. Its
 # failures are the next work.
-signoff: views-slice images-slice final-top images-top kit-update views-slice-eco eco-slice eco-top images-eco
+signoff: views-slice images-slice final-top images-top kit-update views-slice-eco eco-slice eco-top images-eco views
 	scripts/signoff.sh
 
 # Top, synthesized with the slices as black boxes
@@ -197,7 +200,7 @@ TOP_SDC := constraints/ffx_top_func.sdc
 synth-top: $(TOP_BUILD)/1_synth.v
 
 $(TOP_BUILD)/1_synth.inputs: FORCE
-	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(wildcard tools/synth/*.tcl) tools/flow.mk)
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPTS) tools/flow.mk)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -212,4 +215,6 @@ clean-slice:
 FORCE:
 
 include tools/eco.mk
+include tools/sizes.mk
+include views.mk
 include checks.mk

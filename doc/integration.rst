@@ -11,51 +11,87 @@ margins quoted here are derived in the plan.
 Hand-off views
 --------------
 
-Each level is handed over as a set of views written from its final
-database. ``make views-slice`` runs the slice through routing and writes its
-views into ``build/ffx_slice/views/``, and ``make final-slice`` writes the
-final database, GDS and SPEF beside them.
+Each level is handed over as one set of views in the frozen build and one
+after the late kit update, written from the level's final database.
+``make views`` builds all four sets under ``build/views/``, one folder for
+each: ``ffx_slice``, ``ffx_top``, ``ffx_slice_eco`` and ``ffx_top_eco``. The
+views are built, never committed, and every file in a folder is named after
+its design (``ffx_slice`` or ``ffx_top``). After the kit update only the
+``_eco`` sets are current.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Slice
-     - Notes
+     - Files
+     - Corner or mode
+     - Written by
    * - GDS
-     - ``views/ffx_slice.gds``
-     - The register files' cells are empty, since the kit has no layout for
-       them.
+     - ``DESIGN.gds``
+     - none
+     - the GDS merge of the final DEF with the cells' layouts (``final-slice``,
+       ``final-top``, ``eco-slice``, ``eco-top``), copied by ``make views``
    * - LEF abstract
-     - ``views/ffx_slice.lef``
-     - Outline 127.116 x 152.280 um. M1 to M6 are obstructed over the whole
-       outline.
+     - ``DESIGN.lef``
+     - none
+     - the slice's is the one that its top is built with (``views-slice``,
+       ``views-slice-eco``), the top's is written by ``make views``
    * - Liberty
-     - ``views/ffx_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing model of the routed slice on extracted parasitics, at SS
-       (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Its arcs
-       include the slice's clock tree. They rest on the register files'
-       typical-only view and are estimates.
+     - ``DESIGN_SS.lib``, ``DESIGN_TT.lib``, ``DESIGN_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - one session for each corner, from the signed SDC without its
+       ``set_driving_cell`` lines, on extracted parasitics (the slice's by
+       ``views-slice`` and ``views-slice-eco``, the top's by ``make views``)
    * - Netlist
-     - ``views/ffx_slice.v``
-     - Final netlist without tap and fill cells.
+     - ``DESIGN.v``
+     - none
+     - the final stage, without tap and fill cells
    * - SPEF
-     - ``6_final.spef``
-     - Written by the final stage. It is not copied into ``views/``.
+     - ``DESIGN_SS.spef``, ``DESIGN_TT.spef``, ``DESIGN_FF.spef``
+     - one for each corner
+     - ``make views``, from the final DEF
    * - SDC
-     - ``views/ffx_slice.sdc``
-     - The functional constraints as the final stage writes them.
+     - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``
+     - func (1 ns) and shift (10 ns)
+     - ``make views``, from each mode's constraints on the final database,
+       with the clocks propagated
 
-The constraints by mode are in ``constraints/`` (``ffx_slice_func.sdc``,
-``ffx_slice_shift.sdc``, ``ffx_top_func.sdc``, ``ffx_top_shift.sdc``, each
-sourcing its level's common file). They source the sign-off installation's
-SDC helper for the clock's mean arrival, so a tool that reads them needs
-that helper on its path.
+Notes on the views:
 
-The top is built through placement so far. Its stages from the clock tree
-to the final database and GDS (``cts-top``, ``route-top``, ``final-top``)
-have not given a result yet, and its LEF abstract and Liberty views are not
-written. The top's views are to follow the slice's pattern.
+* The GDS holds empty cells for the register files and SRAMs, since the kit
+  has no layout for them. The slice's abstract is 127.008 x 152.010 um and
+  closes M1 to M6 over the outline, so the top routes over a slice on M7
+  only. The top's abstract is 268.164 x 429.030 um and closes M1 to M9,
+  except M1 to M4 over the keep-out, with its supply pins on the M9 straps.
+* The Liberty views include each level's clock tree as clock-tree arcs,
+  and the top's include the slices' views. ``rst_n`` and ``ring_rst_n``
+  carry recovery arcs, because each reaches only the asynchronous clears of
+  reset synchronizers. Every figure through a register file or SRAM rests on
+  its typical-only view and is an estimate.
+* The kit's extraction rules hold one process corner, so the three SPEF
+  files of a set carry the same parasitics. Their vias take the resistance
+  of the kit's layer RC, as the sign-off command's extraction does. The
+  flow's own extraction, which its timing repair and the Liberty views use,
+  leaves the vias' resistance out, by about 2% of a signal net's resistance.
+* The SDC files are written out in full, so they need neither the
+  constraints' common files nor the sign-off installation's SDC helper that
+  ``constraints/`` sources. The constraints by mode stay in ``constraints/``
+  (``ffx_slice_func.sdc``, ``ffx_slice_shift.sdc``, ``ffx_top_func.sdc``,
+  ``ffx_top_shift.sdc``).
+* At the top, the slices are macros, so a flat analysis reads the slice's
+  netlist and SPEF under each instance (``u_slice0`` to ``u_slice3``).
+
+``make check-views`` reads every set back. It checks that each file is
+there and not empty, that the GDS has the design as its one top cell at the
+abstract's size, that the abstract and each corner's Liberty read in the
+timer with the same signal pins, and that the netlist links against the
+kit's cells, the memories and (at the top) the slice's views, with each
+corner's SPEF and each mode's SDC read without a warning.
+``make check-views-broken`` shows it failing on a slice set whose TT Liberty
+is cut short and on one without its shift SDC.
+
+The ECO's scripts are in ``flow/eco/`` with the kit update's scripts in
+``scripts/`` (see "Late kit update" below).
 
 Slice boundary
 --------------
@@ -106,8 +142,10 @@ slice columns. The counts, layers and spans are listed in the plan
 The top uses M1 to M7 for signals and M8 and M9 for its supply mesh. The
 30 x 30 um keep-out at the north-east corner (x 238.164 to 268.164 um,
 y 399.030 to 429.030 um) holds no cells, rows or rails, and M1 to M4 are
-blocked there. The process and thermal monitor placed in it must be wired
-on M5 or above, where the top's M5 to M9 straps also pass.
+blocked there. The top's abstract leaves M1 to M4 open over the keep-out,
+so the process and thermal monitor placed in it can be wired on those
+layers from beyond the block's north or east edge. M5 to M9 stay closed
+over the whole die, since the top's M5 to M9 straps pass over the keep-out.
 
 Clocks and resets
 -----------------
@@ -173,38 +211,288 @@ synchronizers are not in any chain.
 Budgets
 -------
 
-The partition budget of a slice port is the time that the top may use
-outside the slice in each 1 ns cycle. These were set from the first
-placement of the top, and the plan ("Partition budgets") shows how.
+Every slice port meets a flop next to its pin on both sides of the
+boundary. The partition budget of a port group is the time that the top may
+use outside the slice in each cycle, and the slice's sign-off times its own
+side against the rest of the cycle. Both levels count their budgets from the
+mean clock arrival at their own registers. The slice's budgets name no mode,
+so each one holds in ``func`` (1 ns) and in ``shift`` (10 ns) alike, and in
+shift the slice keeps at least 9.25 ns.
 
-.. list-table::
+The budgets were set from the first placement of the top (run record r03),
+which measured the time used outside each slice pin at SS with ideal clocks
+and placement parasitics. The figures moved by up to 150 ps between its
+trial runs, and each budget was set at or above the worst slice over all of
+them. The top's ``reports/3_place_budgets.rpt`` holds the last trial run.
+The scan pins were not measured there and keep the starting 0.40 ns.
+
+.. list-table:: Slice port budgets and where they came from (ps)
    :header-rows: 1
 
-   * - Slice ports
+   * - Group
+     - Slice ports
      - Side
-     - Budget (ps)
-   * - ``sn_tvalid``, ``sn_tdata``, ``sn_tkeep``, ``sn_tlast``, ``sn_poff``
+     - Budget in func, 1 ns
+     - Budget in shift, 10 ns
+     - r03, last run, worst slice
+     - r03, worst over its runs
+     - Added over the worst
+   * - Beats in
+     - ``sn_tvalid``, ``sn_tdata``, ``sn_tkeep``, ``sn_tlast``, ``sn_poff``
      - in
      - 600
-   * - ``sn_tready``
+     - 600
+     - 554.4 (``u_slice2``)
+     - 554
+     - 46
+   * - Beats ready
+     - ``sn_tready``
      - out
      - 700
-   * - ``cmd_valid``, ``cmd_kind``, ``cmd_slot``, ``cmd_first``,
+     - 700
+     - 668.2 (``u_slice2``)
+     - 668
+     - 32
+   * - Commands in
+     - ``cmd_valid``, ``cmd_kind``, ``cmd_slot``, ``cmd_first``,
        ``cmd_close``, ``cmd_ignore``
      - in
      - 550
-   * - ``cmd_ready``
+     - 550
+     - 488.7 (``u_slice2``)
+     - 489
+     - 61
+   * - Command ready
+     - ``cmd_ready``
      - out
      - 750
-   * - ``res_ready``
+     - 750
+     - 584.2 (``u_slice0``)
+     - 735
+     - 15
+   * - Result ready
+     - ``res_ready``
      - in
      - 450
-   * - ``res_valid``, ``res_slot``, ``res_sum``, ``res_bytes``
+     - 450
+     - 342.2 (``u_slice2``)
+     - 386
+     - 64
+   * - Results out
+     - ``res_valid``, ``res_slot``, ``res_sum``, ``res_bytes``
      - out
      - 700
+     - 700
+     - 563.0 (``u_slice2``)
+     - 698
+     - 2
+   * - Scan in
+     - ``scan_en``, ``scan_in``
+     - in
+     - 400
+     - 400
+     - not measured
+     - not measured
+     - starting value
+   * - Scan out
+     - ``scan_out``
+     - out
+     - 400
+     - 400
+     - not measured
+     - not measured
+     - starting value
 
-The top's own port budgets are the specification's (plan, "Targets"). The
-static IR-drop limit of 2.5% per rail is shared out as 1.0% inside the
+Flat timing (``make flat-timing``) measures the same quantity on the
+final top, in func mode at each corner, and reports it per copy in the
+section "Slice port budgets" of its reports. For an input it is the latest
+arrival at the slice pin. For an output it is the cycle less the setup
+uncertainty less the required time at the pin. Both are counted from the
+copy's mean clock arrival at its own flops, midway between early and late,
+which is where the slice's SDC counts its budgets from. The uncertainty
+comes off an output because the slice's SDC counts it on its own side as
+well. The measure only informs, since each level's sign-off holds its own
+side, but the check fails if a group has no pins or no timed path.
+
+The figures below are from flat timing on the working build at commit
+fd78feb, func at SS, for the frozen build (r09) and for the kit update's
+ECO (r11). The copies' references are 404.4 to 405.5 ps in the frozen build
+and 420.7 to 422.3 ps after the ECO. ``scan_en`` is held at 0 in func and
+has no timed path, so the scan-in figures rest on ``scan_in`` alone.
+
+.. list-table:: Time used outside the slice in the final top, func at SS (ps)
+   :header-rows: 1
+
+   * - Group
+     - Budget
+     - Frozen, worst copy
+     - Frozen, used
+     - Frozen, left
+     - ECO, worst copy
+     - ECO, used
+     - ECO, left
+   * - Beats in
+     - 600
+     - ``u_slice2``
+     - 399.6
+     - 200.4
+     - ``u_slice2``
+     - 384.8
+     - 215.2
+   * - Beats ready
+     - 700
+     - ``u_slice2``
+     - 590.1
+     - 109.9
+     - ``u_slice2``
+     - 610.0
+     - 90.0
+   * - Commands in
+     - 550
+     - ``u_slice3``
+     - 427.8
+     - 122.2
+     - ``u_slice3``
+     - 429.8
+     - 120.2
+   * - Command ready
+     - 750
+     - ``u_slice3``
+     - 630.3
+     - 119.7
+     - ``u_slice2``
+     - 710.9
+     - 39.1
+   * - Result ready
+     - 450
+     - ``u_slice3``
+     - 283.4
+     - 166.6
+     - ``u_slice3``
+     - 302.4
+     - 147.6
+   * - Results out
+     - 700
+     - ``u_slice2``
+     - 592.2
+     - 107.8
+     - ``u_slice2``
+     - 618.1
+     - 81.9
+   * - Scan in
+     - 400
+     - ``u_slice1``
+     - 569.1
+     - -169.1
+     - ``u_slice0``
+     - 597.4
+     - -197.4
+   * - Scan out
+     - 400
+     - ``u_slice0``
+     - 706.8
+     - -306.8
+     - ``u_slice1``
+     - 718.7
+     - -318.7
+
+Every functional group stays within its budget, with at least 107.8 ps left
+in the frozen build and 39.1 ps after the ECO. The tightest after the ECO is
+``cmd_ready``, which passes about 11 gate levels in the lookup before a
+flop. At FF every functional group keeps 268 ps or more in both builds.
+
+The scan groups use more than their 0.40 ns in func. Each slice's chains
+start and end at the top's scan ports (``scan_in[4k+3:4k]`` and
+``scan_out[4k+3:4k]`` for slice k), so the top's own 400 ps at those ports
+and the wire across the top to the slice pin both fall outside the slice.
+Flat timing still meets these paths in func, with 67.04 ps at the worst
+scan output at SS (24.90 ps after the ECO), because both ends of every chain
+sit next to the slice's scan pins. The paths carry data only in shift, where
+their slack through the slices' scan pins is over 9.0 ns in both builds.
+
+The top's own port budgets are the specification's figures (plan,
+"Targets"), and its SDC counts them from the mean clock arrival at the top's
+own registers. The slack below is from the same flat timing runs, func at
+SS.
+
+.. list-table:: Top port budgets and flat-timing slack, func at SS (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Specification
+     - SDC
+     - Frozen, setup
+     - Frozen, hold
+     - ECO, setup
+     - ECO, hold
+   * - Channel inputs
+     - ``ch*_tvalid``, ``ch*_tdata``, ``ch*_tkeep``, ``ch*_tlast``,
+       ``ch*_tuser``
+     - input delay 450
+     - 450
+     - 114.73
+     - 29.42
+     - 116.09
+     - 35.51
+   * - Channel ready
+     - ``ch*_tready``
+     - output delay 400
+     - 400
+     - 225.48
+     - 130.04
+     - 173.24
+     - 125.35
+   * - Export ready
+     - ``ex_tready``
+     - input delay 500
+     - 500
+     - 134.85
+     - 75.49
+     - 124.67
+     - 74.77
+   * - Export
+     - ``ex_tvalid``, ``ex_tdata``, ``ex_tlast``
+     - output delay 550
+     - 550
+     - 173.77
+     - 63.12
+     - 160.27
+     - 62.30
+   * - Ring in
+     - ``ring_in_*``
+     - 4.5 ns on ``ring_clk``
+     - 4500
+     - 4480.92
+     - 54.99
+     - 4533.41
+     - 47.22
+   * - Ring out
+     - ``ring_out_*``
+     - 4.5 ns on ``ring_clk``
+     - 4500
+     - 5237.34
+     - 73.94
+     - 5265.45
+     - 68.26
+   * - Scan in
+     - ``scan_en``, ``scan_in``
+     - none
+     - 400, and 4500 on ``scan_in[20]``
+     - 216.20
+     - 52.24
+     - 188.98
+     - 51.77
+   * - Scan out
+     - ``scan_out``
+     - none
+     - 400, and 4500 on ``scan_out[20]``
+     - 67.04
+     - 55.63
+     - 24.90
+     - 57.35
+
+The static IR-drop limit of 2.5% per rail is shared out as 1.0% inside the
 slice, measured from its M6 pins, and 1.5% in the top, from the bumps to the
 slice pins.
 

@@ -258,6 +258,30 @@ say [format "top ports: inputs setup %s hold %s ps, outputs setup %s hold %s ps"
     [dict get $port_slack inputs max] [dict get $port_slack inputs min] \
     [dict get $port_slack outputs max] [dict get $port_slack outputs min]]
 
+# Port groups of the top, as its SDC budgets them
+set top_port_groups {
+    "channel inputs" {ch*_tvalid ch*_tdata* ch*_tkeep* ch*_tlast ch*_tuser*}
+    "channel ready"  {ch*_tready}
+    "export ready"   {ex_tready}
+    "export"         {ex_tvalid ex_tdata* ex_tlast}
+    "ring in"        {ring_in_*}
+    "ring out"       {ring_out_*}
+    "scan in"        {scan_en scan_in*}
+    "scan out"       {scan_out*}
+}
+say [format "%-15s %-4s %5s %10s %10s" "top port group" side ports "setup ps" "hold ps"]
+foreach {group patterns} $top_port_groups {
+    set ports [get_ports -quiet $patterns]
+    if {[llength $ports] == 0} {
+        problem ports "the top has no ports $patterns"
+        continue
+    }
+    set side [expr {[get_property [lindex $ports 0] direction] eq "input" ? "in" : "out"}]
+    set direction [expr {$side eq "in" ? "-from" : "-to"}]
+    say [format "%-15s %-4s %5d %10s %10s" $group $side [llength $ports] \
+        [worst_path_slack $direction $ports -path_delay max] [worst_path_slack $direction $ports -path_delay min]]
+}
+
 # Register to register, which the reference of the port budgets leaves alone
 set launch [all_registers -clock_pins]
 set capture [all_registers -data_pins]
@@ -293,6 +317,179 @@ foreach slice $slices {
         say [format "%-10s %-14s %10s %10s" $slice $group \
             [worst_path_slack -through $pins -path_delay max] [worst_path_slack -through $pins -path_delay min]]
     }
+}
+
+# Slice port budgets
+# Informative only: the sign-off of each level holds its own side, so a
+# group over budget does not fail the check.
+section "Slice port budgets"
+
+# [[timing.port]] entries of the slice's sign-off configuration
+proc read_port_budgets {file} {
+    set entries {}
+    set in_port 0
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim [regsub {#.*} $line ""]]
+        if {[string match {\[*} $line]} {
+            if {$in_port} {
+                lappend entries $entry
+            }
+            set in_port [expr {$line eq {[[timing.port]]}}]
+            set entry {}
+        } elseif {$in_port && [regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
+            dict set entry $key [string map {\" "" , " " \[ "" \] ""} $value]
+        }
+    }
+    close $channel
+    if {$in_port} {
+        lappend entries $entry
+    }
+    return $entries
+}
+
+# Budget of a port in ps, or "" if it has none. The first entry that has
+# the key and matches the port binds, as in the sign-off.
+proc port_budget {entries port key} {
+    foreach entry $entries {
+        if {[dict exists $entry $key] && [string match [dict get $entry name] $port]} {
+            return [expr {[lindex [dict get $entry $key] 1] * 1000.0}]
+        }
+    }
+    return ""
+}
+
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e30}
+}
+
+if {$mode ne "func"} {
+    say "measured in func mode only"
+} else {
+    say "Each copy counts from the mean clock arrival at its own flops, midway between early and late, because\
+        that is the reference from which the slice's SDC helper counts its budgets on the slice's own layout."
+    say "inputs: latest arrival at the pin less the reference"
+    say "outputs: period less setup uncertainty less (required time at the pin less the reference)"
+    set budget_file signoff/ffx_slice.toml
+    if {[catch {read_port_budgets $root/$budget_file} budget_entries]} {
+        problem budgets "$budget_file not read: $budget_entries"
+        set budget_entries {}
+    }
+    set period [get_property [get_clocks clk] period]
+    say [format "clk period %.1f ps, budgets from %s" $period $budget_file]
+
+    # Reference of each copy
+    # The flops are chosen as the helper chooses them: rising edge of clk,
+    # macros and clock gates left out.
+    set arrivals [dict create]
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set slice [lindex [split [get_full_name $pin] /] 0]
+        if {$slice ni $slices} continue
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+        dict lappend arrivals $slice [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    }
+    say [format "%-10s %6s %13s" copy flops "reference ps"]
+    set reference [dict create]
+    foreach slice $slices {
+        if {![dict exists $arrivals $slice]} {
+            problem budgets "$slice has no flops on clk to count its budgets from"
+            continue
+        }
+        set times [dict get $arrivals $slice]
+        dict set reference $slice [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        say [format "%-10s %6d %13.1f" $slice [llength $times] [dict get $reference $slice]]
+    }
+
+    # Time used outside each pin
+    # The setup uncertainty comes off an output's figure, because the
+    # slice's SDC counts it on its own side as well. It is read from the
+    # worst path through the pin.
+    set untimed {}
+    set rows {}
+    foreach {group patterns} [dict remove $port_groups reset] {
+        set timed 0
+        set total 0
+        set worst {}
+        set row {}
+        foreach slice $slices {
+            set pins [get_pins -quiet [lmap pattern $patterns {string cat $slice / $pattern}]]
+            incr total [llength $pins]
+            dict set row $slice -
+            if {[llength $pins] == 0} {
+                problem budgets "$slice has no pins $patterns"
+                continue
+            }
+            if {![dict exists $reference $slice]} continue
+            set base [dict get $reference $slice]
+            set least {}
+            foreach pin $pins {
+                set name [get_full_name $pin]
+                set port [regsub {\[\d+\]$} [lindex [split $name /] end] ""]
+                set used ""
+                if {[get_property $pin direction] eq "input"} {
+                    set side in
+                    set budget [port_budget $budget_entries $port input_ns]
+                    set arrival [get_property $pin arrival_max]
+                    if {[finite $arrival]} {
+                        set used [expr {$arrival - $base}]
+                    }
+                } else {
+                    set side out
+                    set budget [port_budget $budget_entries $port output_ns]
+                    set required [get_property $pin required_max]
+                    set end [lindex [find_timing_paths -through $pin -path_delay max] 0]
+                    if {[finite $required] && $end ne ""} {
+                        set uncertainty [sta::time_sta_ui [expr {[$end target_clk_time] + [$end target_clk_delay] \
+                            + [$end check_crpr] - [$end margin] - [$end required]}]]
+                        set used [expr {$period - $uncertainty - ($required - $base)}]
+                    }
+                }
+                if {$budget eq ""} {
+                    problem budgets "$name has no $side budget in $budget_file"
+                    continue
+                }
+                if {$used eq ""} {
+                    lappend untimed $name
+                    continue
+                }
+                incr timed
+                set margin [expr {$budget - $used}]
+                if {$least eq "" || $margin < [lindex $least 2]} {
+                    set least [list $used $budget $margin $side]
+                }
+            }
+            if {$least eq ""} {
+                problem budgets "$slice $group: no pin has a timed path, so the time used cannot be computed"
+                continue
+            }
+            dict set row $slice [format %.1f [lindex $least 0]]
+            if {$worst eq "" || [lindex $least 2] < [lindex $worst 3]} {
+                set worst [list $slice {*}$least]
+            }
+        }
+        lappend rows $group $timed $total $row $worst
+    }
+
+    set header [format "%-4s %-14s %-11s" side group "timed pins"]
+    foreach slice $slices {
+        append header [format " %9s" $slice]
+    }
+    say [format "%s  %-10s %8s %10s %10s" $header "worst copy" "used ps" "budget ps" "margin ps"]
+    foreach {group timed total row worst} $rows {
+        set line [format "%-4s %-14s %-11s" [expr {$worst eq "" ? "-" : [lindex $worst 4]}] $group "$timed of $total"]
+        foreach slice $slices {
+            append line [format " %9s" [dict get $row $slice]]
+        }
+        if {$worst eq ""} {
+            say [format "%s  %-10s %8s %10s %10s" $line - - - -]
+        } else {
+            lassign $worst slice used budget margin
+            say [format "%s  %-10s %8.1f %10.1f %10.1f" $line $slice $used $budget $margin]
+        }
+    }
+    say "pins without a timed path, left out: [expr {[llength $untimed] ? $untimed : "none"}]"
 }
 
 section "Worst setup paths across slice boundaries"

@@ -1,0 +1,23 @@
+# Hand-off SDC of a level in one mode, as the final database resolves it
+
+source [file dirname [info script]]/../common/stage.tcl
+set mode $::env(VIEW_MODE)
+if {$::env(FLOW_LEVEL) eq "top"} {
+    read_lef $::env(SLICE_LEF)
+    read_liberty $::env(SLICE_LIB)
+}
+read_db $build/6_final.odb
+
+# The mode's own file sets scan_enable, so the flow's free scan enable is
+# not used here.
+set ::clock_tree_built 1
+set ::sdc_reading 1
+read_sdc constraints/${design}_$mode.sdc
+set ::sdc_reading 0
+if {[llength $::sdc_unmatched]} {
+    error "constraints/${design}_$mode.sdc: queries that match nothing: $::sdc_unmatched"
+}
+set_propagated_clock [all_clocks]
+
+file mkdir $::env(VIEW_OUT)
+write_sdc -map_hpins $::env(VIEW_OUT)/${design}_$mode.sdc
