@@ -10,8 +10,9 @@ FLAT_STEP = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tools/layout/flat_timing.s
 
 .PHONY: flat-timing flat-timing-broken flat-timing-eco
 
-# It reads the final netlists and SPEF of both levels as they stand and does
-# not rebuild them. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_NETLIST and
+# It reads the final netlists and the hand-off SPEF of both levels (make
+# views), which carry the vias' resistance, as they stand, and does not
+# rebuild them. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_NETLIST and
 # FLAT_SLICE_SPEF on the command line take other files.
 flat-timing:
 	FLAT_OUT=$(FLAT_OUT) $(FLAT_STEP)
@@ -44,8 +45,8 @@ flat-timing-broken:
 # updated kit's Liberty
 flat-timing-eco:
 	FLOW_HOME=$(KIT_HOME) THREADS=$(THREADS) FLAT_OUT=build/flat_timing_eco \
-	  FLAT_TOP_NETLIST=build/ffx_top_eco/6_final.v FLAT_TOP_SPEF=build/ffx_top_eco/6_final.spef \
-	  FLAT_SLICE_NETLIST=build/ffx_slice_eco/6_final.v FLAT_SLICE_SPEF=build/ffx_slice_eco/6_final.spef \
+	  FLAT_TOP_NETLIST=build/ffx_top_eco/6_final.v FLAT_TOP_SPEF=build/views/ffx_top_eco/ffx_top_SS.spef \
+	  FLAT_SLICE_NETLIST=build/ffx_slice_eco/6_final.v FLAT_SLICE_SPEF=build/views/ffx_slice_eco/ffx_slice_SS.spef \
 	  tools/layout/flat_timing.sh
 
 .DEFAULT_GOAL := $(flat_default_goal)

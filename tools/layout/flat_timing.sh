@@ -10,12 +10,12 @@ threads=${THREADS:-4}
 time_limit=${FLAT_TIME_LIMIT:-600}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/ffx_top/6_final.v}
-export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/ffx_top/6_final.spef}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/views/ffx_top/ffx_top_SS.spef}
 export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-build/ffx_slice/6_final.v}
-export FLAT_SLICE_SPEF=${FLAT_SLICE_SPEF:-build/ffx_slice/6_final.spef}
+export FLAT_SLICE_SPEF=${FLAT_SLICE_SPEF:-build/views/ffx_slice/ffx_slice_SS.spef}
 
 sections=(
-    "Inputs" "Parasitics" "Constraints" "Slack" "Slice boundaries"
+    "Inputs" "Parasitics" "Constraints" "Slack" "Slice boundaries" "Slice port budgets"
     "Worst setup paths across slice boundaries" "Worst hold paths across slice boundaries"
     "Worst register to register paths" "Worst setup paths" "Worst hold paths" "Result"
 )
