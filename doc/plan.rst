@@ -178,20 +178,21 @@ merge width" has the runs.
      - 10,007
      - -0.023
      - 127.0 x 152.0
-   * - current build
+   * - r09 (frozen)
      - 16
-     - 39,338
-     - 10,007
-     - +0.006
-     - 127.116 x 152.280
+     - 39,569
+     - 10,084
+     - +0.005
+     - 127.008 x 152.010
 
-The current build is r02 after a later RTL fix (``logs/1_synth.log`` and
-``reports/3_place_paths.rpt`` of the slice). Neither width comes near
-26,000, because the counter array alone takes about 20,000 cells at either
-width (two banks of 256 8-bit counters, their adders and the 256 registered
-increments), and the trial estimate left it out. At 32 the reduction lanes
-add another 22,000. We took 16, the nearer of the two, which is also well
-inside the 52,000 cells that the sign-off limits allow.
+The r09 row is r02's width with the later RTL fixes, as signed off
+(``reports/1_synth_cells.rpt`` and ``reports/3_place_paths.rpt`` of the
+slice). Neither width comes near 26,000, because the counter array alone
+takes 21,341 cells at 16 (see "Slice by module" below) and about as many at
+32, since its 256 bins do not depend on the width. The trial estimate left
+it out. At 32 the reduction lanes take another 22,000 (record of r01 and
+r02). We took 16, the nearer of the two, which is also well inside the
+52,000 cells that the sign-off limits allow.
 
 .. list-table:: What the width changes
    :header-rows: 1
@@ -221,6 +222,222 @@ inside the 52,000 cells that the sign-off limits allow.
 The slice's workload goal (16-beat snippets, 1000 beats per 1000 cycles)
 holds at 16, and the interface specification states the half rate for
 64-byte frames.
+
+We planned about 118,000 cells for the whole design, four slices of 26,000
+and 14,000 at the top. The sign-off command counts the logic cells of the
+four slices and of the top's own logic as 189,965 in the frozen build (run
+r09) and 202,400 after the kit update's ECO (run r11), which is 61% and 72%
+above the plan. These measured figures stand in place of the planned
+118,000. Nothing in either level was padded or cut to meet the estimate.
+The estimate is low, for the reasons given by module below, and both levels
+pass the size check of the sign-off limits.
+
+.. list-table:: Planned and measured cells
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Frozen build (r09)
+     - After the ECO (r11)
+   * - Each slice, synthesized
+     - about 26,000
+     - 39,569
+     - 41,833
+   * - Top's own logic, synthesized
+     - about 14,000
+     - 31,720
+     - 35,099
+   * - All levels, at sign-off
+     - about 118,000
+     - 189,965
+     - 202,400
+
+After the ECO the synthesized netlists are counted in the update's cells.
+Sign-off counts a few cells fewer per level than the synthesis reports, so
+its figure is 35 below four slices and one top by the synthesis counts in
+r09, and 31 below in r11.
+
+The product netlists are synthesized flat, so their cells carry no module.
+For the figures by module, ``make sizes`` synthesizes each level once more
+from the same RTL, constraints, library and cell rules, with every module
+kept as a block of its own, and writes ``build/sizes/ffx_slice_modules.rpt``
+and ``build/sizes/ffx_top_modules.rpt``. The flow never reads that run's
+netlists, and its reports are not committed. Each report lists every module
+with its instances, cells, registers and area, and every instance with the
+cells below it. All figures by module in this section come from this
+hierarchical run of the frozen build's sources, and the flat totals from
+the product synthesis (``reports/1_synth_cells.rpt`` of each level). Cells
+are standard cells. The memories, and the slices at the top, are macros and
+are not counted, as in the flat totals.
+
+Logic is not optimized across the kept borders, so the hierarchical run
+comes out a little larger. The registers are the same in both runs (10,084
+in the slice, 12,020 at the top), and the difference is all combinational.
+It is small against every large module, so the shares below hold for the
+flat netlists to within two points.
+
+.. list-table:: Flat and hierarchical totals
+   :header-rows: 1
+
+   * - Level
+     - Flat (product synthesis)
+     - Hierarchical (report run)
+     - Difference
+   * - ``ffx_slice``
+     - 39,569
+     - 39,796
+     - +227 (+0.6%)
+   * - ``ffx_top``, own logic
+     - 31,720
+     - 32,346
+     - +626 (+2.0%)
+
+A module's cells below are its own, without the modules it instantiates.
+The clock gates are counted on a row of their own.
+
+Slice by module
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Cells
+     - Share
+   * - ``ffx_count``, counting stage
+     - 1
+     - 21,306
+     - 53.5%
+   * - ``ffx_reduce``, reduction
+     - 1
+     - 14,097
+     - 35.4%
+   * - ``ffx_sweep``, merging
+     - 1
+     - 2,155
+     - 5.4%
+   * - ``ffx_sctl``, snippet control
+     - 1
+     - 2,148
+     - 5.4%
+   * - ``ffx_clock_gate``
+     - 77
+     - 77
+     - 0.2%
+   * - ``ffx_reset_sync`` and the slice's own cells
+     - 1
+     - 13
+     - 0.0%
+   * - Total
+     -
+     - 39,796
+     - 100%
+
+The counting stage is the counter array, and it makes up most of the gap
+to the trial estimate of 26,000, which left it out. Its 5,658 registers are
+the two banks of 256 8-bit counters (4,096), the 256 registered 4-bit
+increments (1,024), the 256 predecoded lane bits (eight lanes, each as two
+one-hot halves of 16) and 282 in the pin, skid and head registers and the
+control. Each bin also has logic of its own, which is the eight lane
+matches, a population count of 0 to 8, an 8-bit adder behind the bank
+select and its part of the hand-off to the sweep. Most of the other 15,648
+cells, about 60 per bin, are this per-bin logic. With its 35 clock gates the
+stage takes 21,341 cells, and the rest of the slice comes to 18,455, which
+is below the estimate.
+
+The reduction takes 14,097 cells. Each of its 16 lanes finds L(c) from the
+leading one and the fraction table and forms c·L(c) as two 16 x 6
+products, and trees of four-input adders sum the lanes into S and N. Its
+2,710 registers hold the stored S and N of the 16 slots (16 x 60 bits) and
+the pipeline of the lanes and the trees. The sweep holds the 16 saturating
+16-bit merge adders, the frozen counts and merged words in flops, and the
+idle-close queue. The histograms themselves are the eight register files
+(``ffx_rf128x64``), which are macros. Snippet control is mostly its two
+queues, of eight commands and of 16 results of 64 bits, which take 1,088 of
+its 1,197 registers.
+
+Top by module
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Cells
+     - Share
+   * - ``ffx_slots``, slot state
+     - 1
+     - 15,991
+     - 49.4%
+   * - ``ffx_lookup``, flow table lookup
+     - 1
+     - 5,085
+     - 15.7%
+   * - ``ffx_ingress``
+     - 4
+     - 4,097
+     - 12.7%
+   * - ``ffx_export``, entropy and export
+     - 1
+     - 2,275
+     - 7.0%
+   * - ``ffx_untracked``, untracked-flow buffer
+     - 1
+     - 1,534
+     - 4.7%
+   * - ``ffx_free_fifo``, free-slot lists
+     - 4
+     - 1,150
+     - 3.6%
+   * - ``ffx_ring``, ring node
+     - 1
+     - 1,089
+     - 3.4%
+   * - ``ffx_cmd_queue``, commands to the slices
+     - 4
+     - 643
+     - 2.0%
+   * - ``ffx_clock_gate``
+     - 433
+     - 433
+     - 1.3%
+   * - ``ffx_sync``, ``ffx_reset_sync``, ``ffx_records`` and the top's own
+       cells
+     - 6, 2, 1 and 1
+     - 49
+     - 0.2%
+   * - Total
+     -
+     - 32,346
+     - 100%
+
+The slot state of the 64 slots is half of the top, and larger by itself
+than the trial estimate of 14,000 for the whole top. It accounts for most
+of the 17,720 cells by which the top's own logic exceeds that estimate.
+Each slot keeps 97 bits in flops (control 4, generation 4, packet count 4,
+age 12, arrival time 40, tag 24, set 8 and way 1), 6,208 of the module's
+6,356 registers. Each also has its decoders, next-state logic for the
+four sources that may meet in one cycle, a compare of its set with the
+probes and six clock gates (384 in all). The 64-way read multiplexers for
+the hit, the scanner's visit and the export's slot information come on
+top, with the pick of the next done rewrite in each slice. That is about
+250 cells per slot.
+
+The flow table lookup takes 5,085 cells and 1,680 registers. The two ways
+are 256 x 64 RAMs, so its cells are the frame pipeline, which checks both
+ways against the slot state and the two writes in flight, decides and
+writes each op, allocates slots, issues the snippet commands and forms the
+wire length and inter-arrival time of each packet record. The packet
+records themselves are the two register files and take only their write
+mask (6 cells in ``ffx_records``). The ingress takes about 1,024 cells for
+each channel, mostly its four-entry FIFO of 82-bit beats (328 flops) and
+the lookup request. The export is the restoring divider with its 15-cycle
+schedule and the record's two beats, and its queue of 32 records is the
+64 x 256 RAM. The untracked-flow buffer holds eight entries of hash and age
+with a matrix of recency bits (388 registers), and the four free-slot lists
+and command queues, the ring node and the clock gates make up the rest.
 
 Memories
 --------
