@@ -4,42 +4,67 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs="${CI_JOBS:-8}"
+# The top's function runs take the longest, so they run beside the other
+# steps, and the two share the machine's threads.
+top_jobs="${CI_TOP_JOBS:-9}"
+jobs="${CI_JOBS:-6}"
 passed=0
 failed=0
 failures=()
 
-step() {
+# run_step NAME COMMAND...: runs the command and keeps its verdict and time
+run_step() {
     local name="$1"
     shift
-    local log="build/ci/${name}.log"
     local start=$SECONDS
+    if "$@" > "build/ci/${name}.log" 2>&1; then
+        echo "pass $((SECONDS - start))" > "build/ci/${name}.result"
+    else
+        echo "FAIL $((SECONDS - start))" > "build/ci/${name}.result"
+    fi
+}
+
+# report_step NAME: prints and counts the verdict of a step that has ended
+report_step() {
+    local name="$1"
+    local log="build/ci/${name}.log"
+    local verdict=FAIL seconds=0
+    read -r verdict seconds < "build/ci/${name}.result" || verdict=FAIL
     echo "== ${name}"
-    if "$@" > "$log" 2>&1; then
+    if [ "$verdict" = pass ]; then
         passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "   pass (${seconds} s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of ${log}:"
+        echo "   FAIL (${seconds} s), last lines of ${log}:"
         tail -15 "$log" | sed 's/^/   | /'
     fi
     grep -E '^SIGNOFF ' "$log" | sed 's/^/   /' || true
 }
 
+step() {
+    run_step "$@"
+    report_step "$1"
+}
+
 mkdir -p build/ci
 
-# Function at both levels, with coverage since the RTL freeze
-step slice_function signoff run signoff/ffx_slice.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_slice_function
-step top_function signoff run signoff/ffx_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_top_function
-
-# The slice through global placement, its floorplan checks and the proof
-step slice_flow make THREADS="$jobs" ci-slice
-
-# Constraints before routing
-step slice_early signoff run signoff/ffx_slice.toml --early build/ffx_slice/3_place.def -j "$jobs" --out build/signoff/ci_slice_early
+# The top's constraints before layout, ahead of its function runs, so that
+# no run reads its netlist while it is written
 step top_synthesis make THREADS="$jobs" synth-top
 step top_early signoff run signoff/ffx_top.toml --early build/ffx_top/1_synth.v -j "$jobs" --out build/signoff/ci_top_early
+
+# Function at both levels, with coverage since the RTL freeze
+run_step top_function signoff run signoff/ffx_top.toml --only lock,design,bench,mutants,coverage -j "$top_jobs" \
+    --out build/signoff/ci_top_function &
+top_function=$!
+step slice_function signoff run signoff/ffx_slice.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_slice_function
+
+# The slice through global placement, its floorplan checks and the proof,
+# and its constraints before routing
+step slice_flow make THREADS="$jobs" ci-slice
+step slice_early signoff run signoff/ffx_slice.toml --early build/ffx_slice/3_place.def -j "$jobs" --out build/signoff/ci_slice_early
 
 # Four-state runs after reset
 step slice_xcheck tests/xcheck/run_slice.sh
@@ -55,6 +80,9 @@ step kit_update make kit-update check-eco-configs
 step kit_update_broken make check-kit-broken
 step slice_eco_lock signoff run signoff/ffx_slice_eco.toml --only lock -j "$jobs" --out build/signoff/ci_slice_eco_lock
 step top_eco_lock signoff run signoff/ffx_top_eco.toml --only lock -j "$jobs" --out build/signoff/ci_top_eco_lock
+
+wait "$top_function"
+report_step top_function
 
 # Listed misses: each must still fail and stand in signoff/pending under its
 # own name. One that passes has a stale row, which fails the landing.
