@@ -304,6 +304,7 @@ module ffx_top_tb;
   longint records_seen = 0;
   longint record_cycle [logic [31:0]];
   int record_count [logic [31:0]];
+  int record_slot [logic [31:0]];
   bit export_waiting = 0;
   logic [255:0] waiting_data;
   logic waiting_last;
@@ -342,8 +343,10 @@ module ffx_top_tb;
       fail(result);
     records_seen++;
     record_cycle[partial_beat[31:0]] = cycle;
-    if (!record_count.exists(partial_beat[31:0]))
+    if (!record_count.exists(partial_beat[31:0])) begin
       record_count[partial_beat[31:0]] = int'(partial_beat[41:38]);
+      record_slot[partial_beat[31:0]] = int'(partial_beat[37:34]);
+    end
   endfunction
 
   function automatic void monitor_export();
@@ -1001,6 +1004,100 @@ module ffx_top_tb;
       drain(1000);
     end
     check_counters();
+
+    // A slot freed before its done rewrite and taken again at once. Its steps start with core
+    // resets, which clear the counters, so it comes after their check.
+    slot_reuse();
+  endtask
+
+  // Waits for the first record of a flow and gives its cycle, or fails after the limit.
+  task automatic wait_record(logic [31:0] hash, longint limit, output longint seen);
+    longint deadline = cycle + limit;
+    while (!record_cycle.exists(hash) && cycle < deadline)
+      @(negedge clk);
+    seen = record_cycle.exists(hash) ? record_cycle[hash] : -1;
+    if (seen < 0)
+      fail($sformatf("no record of flow %h after %0d cycles", hash, limit));
+  endtask
+
+  // One step of the slot reuse case. It starts with a core reset, so that slice 2 hands out
+  // its slots in order. Sixteen flows take every slot, the one on slot 13 goes idle and the
+  // rest are hit again. As soon as the idle record is out, a new flow takes the freed slot
+  // and must count all eight of its packets. A burst of one-beat hits on the other flows,
+  // from burst_at cycles after the start, keeps every lookup cycle of the channel busy over
+  // the idle close. The slot is then freed and taken again before the table has had its done
+  // rewrite, which must not land on the new flow. With burst_at below 0 the step sends no
+  // burst and only measures when the idle record leaves.
+  task automatic reuse_step(longint burst_at, output longint idle_delay);
+    localparam int CHANNEL = 2;
+    localparam int IDLE_SLOT = 13;
+    logic [31:0] hashes [SLICE_SLOTS];
+    logic [39:0] arrival [SLICE_SLOTS];
+    logic [31:0] reuse_hash = new_hash(take_set());
+    longint start;
+    longint seen;
+    int turn = 0;
+    core_reset_pulse(RESET_MIN_NS, 1'b1);
+    wait_core_ready();
+    start = core_release + model.resend_late + 40;
+    send_at(CHANNEL, make_snippet(CHANNEL, new_hash(take_set()), 40'd16, 8), start - 40);
+
+    // every slot of the slice
+    foreach (hashes[index]) begin
+      hashes[index] = new_hash(take_set());
+      arrival[index] = 40'd16;
+      send_at(CHANNEL, make_snippet(CHANNEL, hashes[index], arrival[index], 8),
+              start + SPACING * index);
+    end
+
+    // The second packets come late enough that no other flow goes idle before the new flow
+    // has taken the slot.
+    foreach (hashes[index]) begin
+      if (index == IDLE_SLOT)
+        continue;
+      arrival[index] += 40'd160;
+      send_at(CHANNEL, make_snippet(CHANNEL, hashes[index], arrival[index], 8),
+              start + 384 + SPACING * turn);
+      turn++;
+    end
+
+    // burst over the idle close
+    if (burst_at >= 0) begin
+      for (int index = 0; index < 12; index++) begin
+        arrival[index] += 40'd160;
+        send_at(CHANNEL, make_snippet(CHANNEL, hashes[index], arrival[index], 1),
+                start + burst_at);
+      end
+    end
+    sort_pending();
+
+    // the new flow goes ahead of what is left of the burst
+    wait_record(hashes[IDLE_SLOT], 2000, seen);
+    idle_delay = seen - start;
+    pending[CHANNEL].push_front(make_snippet(CHANNEL, reuse_hash, 40'd16, 1));
+    pending_start[CHANNEL].push_front(0);
+    for (int packet = 1; packet < 8; packet++)
+      send_at(CHANNEL, make_snippet(CHANNEL, reuse_hash, 40'(16 + 160 * packet), 8),
+              cycle + 64 * packet);
+    drain(3000);
+    $display("slot reuse: burst at %0d, idle record at %0d, flow %h on slot %0d", burst_at,
+             idle_delay, reuse_hash,
+             record_slot.exists(reuse_hash) ? record_slot[reuse_hash] : -1);
+  endtask
+
+  // The burst must start 32 to 72 cycles ahead of the idle record of the first step. An
+  // earlier one holds the idle close up behind its own commands, and a later one leaves a
+  // lookup cycle free for the rewrite before the slot is freed. The two bursts start 44 and
+  // 60 cycles ahead.
+  task automatic slot_reuse();
+    longint calibrated;
+    longint delay;
+    configure(REG_WINDOW, 32'd8);
+    configure(REG_TIMEOUT, 32'd8);
+    settle();
+    reuse_step(-1, calibrated);
+    for (longint lead = 44; lead <= 60; lead += 16)
+      reuse_step(calibrated - lead, delay);
   endtask
 
   task automatic test_collide();
@@ -1318,6 +1415,72 @@ module ffx_top_tb;
     drain(2000);
   endtask
 
+  // One step of the command queue case on channel 1. It starts with a core reset, which
+  // fixes the scanner's phase. Six flows of one packet are looked up back to back, so that
+  // the scanner closes most of them in one round, and six more are kept live. A stream of
+  // twenty one-beat hits on the live flows starts at stream_at cycles after the start. The
+  // idle closes then land behind its first commands and stay queued there while the lookups
+  // run ahead, until the queue towards the slice is full up to its last entry. With
+  // stream_at below 0 the step only measures when the first idle record leaves.
+  task automatic fill_step(longint stream_at, output longint idle_delay);
+    localparam int CHANNEL = 1;
+    logic [31:0] idle_hashes [6];
+    logic [31:0] live_hashes [6];
+    logic [39:0] arrival [6];
+    longint start;
+    longint seen;
+    core_reset_pulse(RESET_MIN_NS, 1'b1);
+    wait_core_ready();
+    start = core_release + model.resend_late + 40;
+    send_at(CHANNEL, make_snippet(CHANNEL, new_hash(take_set()), 40'd16, 8), start - 40);
+
+    // idle flows, then live flows hit twice
+    foreach (idle_hashes[index]) begin
+      idle_hashes[index] = new_hash(take_set());
+      send_at(CHANNEL, make_snippet(CHANNEL, idle_hashes[index], 40'd16, 1), start);
+    end
+    foreach (live_hashes[index]) begin
+      live_hashes[index] = new_hash(take_set());
+      arrival[index] = 40'd16;
+      send_at(CHANNEL, make_snippet(CHANNEL, live_hashes[index], arrival[index], 8),
+              start + 100 + SPACING * index);
+    end
+    foreach (live_hashes[index]) begin
+      arrival[index] += 40'd160;
+      send_at(CHANNEL, make_snippet(CHANNEL, live_hashes[index], arrival[index], 8),
+              start + 300 + SPACING * index);
+    end
+
+    // stream of one-beat hits
+    if (stream_at >= 0) begin
+      for (int packet = 0; packet < 20; packet++) begin
+        int index = packet % 6;
+        arrival[index] += 40'd160;
+        send_at(CHANNEL, make_snippet(CHANNEL, live_hashes[index], arrival[index], 1),
+                start + stream_at);
+      end
+    end
+    sort_pending();
+    wait_record(idle_hashes[0], 2000, seen);
+    idle_delay = seen - start;
+    drain(3000);
+    $display("queue fill: stream at %0d, first idle record at %0d", stream_at, idle_delay);
+  endtask
+
+  // The idle closes fall in behind the first commands of the stream when it starts 92 to
+  // 128 cycles ahead of the first idle record of the first step. The two streams start 100
+  // and 116 cycles ahead.
+  task automatic queue_fill();
+    longint calibrated;
+    longint delay;
+    int ready_before = ready_percent;
+    ready_percent = 100;
+    fill_step(-1, calibrated);
+    for (longint lead = 100; lead <= 116; lead += 16)
+      fill_step(calibrated - lead, delay);
+    ready_percent = ready_before;
+  endtask
+
   task automatic test_slots();
     ready_percent = 95;
     configure(REG_TIMEOUT, 32'd8);
@@ -1327,6 +1490,7 @@ module ffx_top_tb;
     short_bursts();
     buffer_turnover();
     check_counters();
+    queue_fill();
   endtask
 
   task automatic test_ring();
