@@ -80,6 +80,13 @@ Notes on the views:
   ``ffx_top_shift.sdc``).
 * At the top, the slices are macros, so a flat analysis reads the slice's
   netlist and SPEF under each instance (``u_slice0`` to ``u_slice3``).
+  Such an analysis finds 58 drivers without parasitics, in both builds, and
+  none of them has a wire to extract. Forty-two are the ``CON`` outputs of
+  full adders (``FAx1``) whose inverted carry is not used: 20 are left
+  unconnected and 22 drive a net with no load (8 and 2 at the top, 3 and 5
+  in each slice). The other 16 are read-data bits 56 to 63 of the two flow
+  table SRAMs (``u_lookup.u_way0.u_macro`` and ``u_way1``), whose words
+  hold 56 bits with the top byte written as zero and never read.
 
 ``make check-views`` reads every set back. It checks that each file is
 there and not empty, that the GDS has the design as its one top cell at the
@@ -195,7 +202,7 @@ ring chain. For shift, ``scan_en`` is held at 1 and both clocks run at
      - Flops per chain
    * - 0 to 15 (four per slice)
      - ``clk``
-     - 2,501, 2,501, 2,501 and 2,502
+     - 2,520, 2,521, 2,520 and 2,521
    * - 16 to 19
      - ``clk``
      - 2,932
@@ -203,8 +210,9 @@ ring chain. For shift, ``scan_en`` is held at 1 and both clocks run at
      - ``ring_clk``
      - 282
 
-Each flop's scan input takes the inverted output of the one before, so the
-data inverts at every flop. The order follows the placement and is in each
+The ECO keeps the chains, so the counts are the same after the kit
+update. Each flop's scan input takes the inverted output of the one before,
+so the data inverts at every flop. The order follows the placement and is in each
 level's final netlist. The first stages of the synchronizers and the reset
 synchronizers are not in any chain.
 
@@ -216,8 +224,8 @@ boundary. The partition budget of a port group is the time that the top may
 use outside the slice in each cycle, and the slice's sign-off times its own
 side against the rest of the cycle. Both levels count their budgets from the
 mean clock arrival at their own registers. The slice's budgets name no mode,
-so each one holds in ``func`` (1 ns) and in ``shift`` (10 ns) alike, and in
-shift the slice keeps at least 9.25 ns.
+so each one holds in ``func`` (1 ns) and in ``shift`` (10 ns) alike, which
+leaves the slice over 9 ns in shift.
 
 The budgets were set from the first placement of the top (run record r03),
 which measured the time used outside each slice pin at SS with ideal clocks
@@ -314,10 +322,11 @@ comes off an output because the slice's SDC counts it on its own side as
 well. The measure only informs, since each level's sign-off holds its own
 side, but the check fails if a group has no pins or no timed path.
 
-The figures below are from flat timing on the working build at commit
-fd78feb, func at SS, for the frozen build (r09) and for the kit update's
-ECO (r11). The copies' references are 404.4 to 405.5 ps in the frozen build
-and 420.7 to 422.3 ps after the ECO. ``scan_en`` is held at 0 in func and
+The figures below are from flat timing on the hand-off SPEF, func at SS,
+for the frozen build (r09's databases) and for the kit update's ECO (r11's),
+in the release run (run record "r13: release 1.0"). The copies' references
+are 415.2 to 417.5 ps in the frozen build and 431.1 to 432.6 ps after the
+ECO. ``scan_en`` is held at 0 in func and
 has no timed path, so the scan-in figures rest on ``scan_in`` alone.
 
 .. list-table:: Time used outside the slice in the final top, func at SS (ps)
@@ -334,80 +343,79 @@ has no timed path, so the scan-in figures rest on ``scan_in`` alone.
    * - Beats in
      - 600
      - ``u_slice2``
-     - 399.6
-     - 200.4
+     - 414.5
+     - 185.5
      - ``u_slice2``
-     - 384.8
-     - 215.2
+     - 408.7
+     - 191.3
    * - Beats ready
      - 700
      - ``u_slice2``
-     - 590.1
-     - 109.9
+     - 585.0
+     - 115.0
      - ``u_slice2``
-     - 610.0
-     - 90.0
+     - 604.4
+     - 95.6
    * - Commands in
      - 550
      - ``u_slice3``
-     - 427.8
-     - 122.2
+     - 423.3
+     - 126.7
      - ``u_slice3``
-     - 429.8
-     - 120.2
+     - 417.7
+     - 132.3
    * - Command ready
      - 750
      - ``u_slice3``
-     - 630.3
-     - 119.7
+     - 630.5
+     - 119.5
      - ``u_slice2``
-     - 710.9
-     - 39.1
+     - 706.7
+     - 43.3
    * - Result ready
      - 450
      - ``u_slice3``
-     - 283.4
-     - 166.6
+     - 299.6
+     - 150.4
      - ``u_slice3``
-     - 302.4
-     - 147.6
+     - 319.6
+     - 130.4
    * - Results out
      - 700
      - ``u_slice2``
-     - 592.2
-     - 107.8
+     - 615.4
+     - 84.6
      - ``u_slice2``
-     - 618.1
-     - 81.9
+     - 659.5
+     - 40.5
    * - Scan in
      - 400
      - ``u_slice1``
-     - 569.1
-     - -169.1
+     - 579.1
+     - -179.1
      - ``u_slice0``
-     - 597.4
-     - -197.4
+     - 596.1
+     - -196.1
    * - Scan out
      - 400
-     - ``u_slice0``
-     - 706.8
-     - -306.8
      - ``u_slice1``
-     - 718.7
-     - -318.7
+     - 720.8
+     - -320.8
+     - ``u_slice1``
+     - 731.2
+     - -331.2
 
-Every functional group stays within its budget, with at least 107.8 ps left
-in the frozen build and 39.1 ps after the ECO. The tightest after the ECO is
-``cmd_ready``, which passes about 11 gate levels in the lookup before a
-flop. At FF every functional group keeps 268 ps or more in both builds.
+Every functional group stays within its budget, with at least 84.6 ps left
+in the frozen build and 40.5 ps after the ECO. The tightest after the ECO
+are the results (40.5 ps) and ``cmd_ready`` (43.3 ps). At FF every
+functional group keeps 250 ps or more in both builds.
 
 The scan groups use more than their 0.40 ns in func. Each slice's chains
 start and end at the top's scan ports (``scan_in[4k+3:4k]`` and
 ``scan_out[4k+3:4k]`` for slice k), so the top's own 400 ps at those ports
 and the wire across the top to the slice pin both fall outside the slice.
-Flat timing still meets these paths in func, with 67.04 ps at the worst
-scan output at SS (24.90 ps after the ECO), because both ends of every chain
-sit next to the slice's scan pins. The paths carry data only in shift, where
+Flat timing still meets these paths in func, with 45.55 ps at the worst
+scan output at SS (16.31 ps after the ECO). The paths carry data only in shift, where
 their slack through the slices' scan pins is over 9.0 ns in both builds.
 
 The top's own port budgets are the specification's figures (plan,
@@ -431,66 +439,66 @@ SS.
        ``ch*_tuser``
      - input delay 450
      - 450
-     - 114.73
-     - 29.42
-     - 116.09
-     - 35.51
+     - 116.06
+     - 23.90
+     - 121.37
+     - 29.77
    * - Channel ready
      - ``ch*_tready``
      - output delay 400
      - 400
-     - 225.48
-     - 130.04
-     - 173.24
-     - 125.35
+     - 225.68
+     - 126.34
+     - 169.86
+     - 133.19
    * - Export ready
      - ``ex_tready``
      - input delay 500
      - 500
-     - 134.85
-     - 75.49
-     - 124.67
-     - 74.77
+     - 133.79
+     - 70.72
+     - 127.97
+     - 74.11
    * - Export
      - ``ex_tvalid``, ``ex_tdata``, ``ex_tlast``
      - output delay 550
      - 550
-     - 173.77
-     - 63.12
-     - 160.27
-     - 62.30
+     - 178.12
+     - 57.26
+     - 168.39
+     - 59.93
    * - Ring in
      - ``ring_in_*``
      - 4.5 ns on ``ring_clk``
      - 4500
-     - 4480.92
-     - 54.99
-     - 4533.41
-     - 47.22
+     - 4508.95
+     - 51.04
+     - 4552.57
+     - 43.91
    * - Ring out
      - ``ring_out_*``
      - 4.5 ns on ``ring_clk``
      - 4500
-     - 5237.34
-     - 73.94
-     - 5265.45
-     - 68.26
+     - 5240.80
+     - 73.84
+     - 5266.51
+     - 67.91
    * - Scan in
      - ``scan_en``, ``scan_in``
      - none
      - 400, and 4500 on ``scan_in[20]``
-     - 216.20
-     - 52.24
-     - 188.98
-     - 51.77
+     - 205.24
+     - 43.92
+     - 182.65
+     - 46.53
    * - Scan out
      - ``scan_out``
      - none
      - 400, and 4500 on ``scan_out[20]``
-     - 67.04
-     - 55.63
-     - 24.90
-     - 57.35
+     - 45.55
+     - 55.72
+     - 16.31
+     - 57.15
 
 The static IR-drop limit of 2.5% per rail is shared out as 1.0% inside the
 slice, measured from its M6 pins, and 1.5% in the top, from the bumps to the
@@ -513,8 +521,12 @@ The late kit update bans every cell below 1x drive and raises wire
 capacitance by 12% on M1 to M7. It is applied as an ECO on the signed
 database of each level, slice first. Outlines, pins and macro placement stay
 as signed, so the LEF abstract keeps its geometry and the top's floorplan
-stays valid, while the Liberty, netlist, SPEF and GDS views are delivered
-again from ``build/ffx_slice_eco/views`` and ``build/ffx_top_eco``.
+stays valid, while the Liberty, netlist, SPEF, SDC and GDS views are
+delivered again, in ``build/views/ffx_slice_eco`` and
+``build/views/ffx_top_eco``. The ECO's scripts are ``flow/eco/`` (its
+stages), ``scripts/kit_update.py``, ``scripts/eco_cell_map.py`` with
+``flow/eco/rebuild_table.txt``, ``scripts/eco_netlist.py`` and
+``scripts/eco_config.py``, which writes the ECO's sign-off configurations.
 
 ``scripts/kit_update.py`` writes the updated kit under ``build/kit`` from the
 installed platform at build time, and no file of the kit is committed. Its
