@@ -152,3 +152,58 @@ register files' typical-only timing view are estimates.
      - 35,099 (synthesis in the update's cells), 55,398 placed
      - 268.2 x 429.0 die
      - ``r11_kit_update_eco.rst``
+   * - r12
+     - ``ffx_top``, testbench only
+     - function checks of the sign-off command (bench, mutants, coverage)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - unchanged
+     - ``r12_mutants.rst``
+   * - r13
+     - ``ffx_slice``, release 1.0
+     - GDS, full sign-off at the release bars (PASS)
+     - +0.073
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 39,569 (synthesis), 50,149 placed
+     - 127.0 x 152.0 die, 52.0%
+     - ``r13_release.rst``
+   * - r13
+     - ``ffx_top``, release 1.0
+     - GDS, full sign-off at the release bars (PASS)
+     - +0.116
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 31,720 (synthesis), 51,746 placed
+     - 268.2 x 429.0 die
+     - ``r13_release.rst``
+   * - r13
+     - ``ffx_slice_eco``, release 1.0
+     - GDS, full sign-off at the release bars (PASS)
+     - +0.058
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 41,833 (synthesis in the update's cells), 53,125 placed
+     - 127.0 x 152.0 die, 56.9%
+     - ``r13_release.rst``
+   * - r13
+     - ``ffx_top_eco``, release 1.0
+     - GDS, full sign-off at the release bars (PASS)
+     - +0.109
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 35,099 (synthesis in the update's cells), 55,398 placed
+     - 268.2 x 429.0 die
+     - ``r13_release.rst``
