@@ -565,19 +565,18 @@ all input values before the ECO runs.
 Status
 ------
 
-Both levels are signed off by the sign-off command (run r09, and again in
-run r11 under the lock's die-area goals): the slice at 127.008 x 152.010 um
-and the top at 268.164 x 429.030 um, built from a clean checkout, with DRC
-and LVS clean, static IR drop of 0.57% in the slice and 1.34% in the top,
-and hold of +6.1 ps at FF at both levels (+6.2 ps in flat timing across the
-hierarchy).
+Release 1.0 (run record "r13: release 1.0") signs off both levels in both
+builds at the sign-off command's release bars, from a clean checkout: the
+slice at 127.008 x 152.010 um and the top at 268.164 x 429.030 um, with DRC
+and LVS clean. In the frozen build the slice has +72.8 ps of setup at SS and
++6.1 ps of hold at FF, and the top +116.1 ps and +6.1 ps, with static IR
+drop of 0.57% in the slice and 1.34% in the top. After the kit update the
+slice has +57.9 ps and +7.8 ps, and the top +108.5 ps and +8.4 ps, with IR
+drop of 0.57% and 1.35%, on the same outlines, pins and macro places. Flat
+timing across the hierarchy on the hand-off SPEF keeps +45.6 ps of setup
+and +6.1 ps of hold in the frozen build, and +16.3 ps and +7.9 ps after the
+ECO.
 
-The late kit update is signed off as an ECO of both levels (run r11), on
-the same outlines, pins and macro places: setup +57.9 ps at SS and hold
-+7.8 ps at FF in the slice, and setup +108.5 ps and hold +8.4 ps at the top, whose IR drop is 1.35% with the four slices. The hand-off views to use
-after the update are the ECO's: LEF abstract (the same geometry as the
-signed one), Liberty for SS, TT and FF (each written in a session of its
-own, from an SDC without driving cells), netlist, SPEF, GDS and SDC in
-``build/ffx_slice_eco/views``, and the top's in ``build/ffx_top_eco``.
-Figures through the register files and SRAMs rest on their typical-only
-views and are estimates.
+After the kit update the views to use are the ``_eco`` sets in
+``build/views``. Figures through the register files and SRAMs rest on their
+typical-only views and are estimates.
