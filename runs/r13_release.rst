@@ -159,7 +159,7 @@ What changed for the release
      - 29 of 30, 17 of 20 (run record r12)
    * - CI in a fresh clone with an empty home folder
      - 22 minutes (c62d041), 21 to 26 in earlier landings
-     - 12.7 minutes (85e1b41), every step kept
+     - 12.7 minutes (85e1b41) and 13.4 minutes (53aa8fa), every step kept
    * - Sign-off runs in ``make signoff``
      - one after the other
      - the two slices together, each top after its slice, the own checks
