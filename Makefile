@@ -215,6 +215,7 @@ clean-slice:
 FORCE:
 
 include tools/eco.mk
+include grade.mk
 include tools/sizes.mk
 include views.mk
 include checks.mk

@@ -37,32 +37,42 @@ if {![info exists port_drivers] || $port_drivers} {
 # Partition budget
 # Every port is registered on both sides. The time outside each group is
 # what the first top placement used at the worst slice, rounded up, so the
-# slice keeps 250 to 450 ps from its pins to its flops.
+# slice keeps 250 to 450 ps from its pins to its flops. A grade's mode file
+# sets its own budgets in the array budget before it sources this one; the
+# values below are the 1.0 GHz build's.
+foreach {group time} {
+    sn_in 600 sn_ready 700 cmd_in 550 cmd_ready 750
+    res_ready 450 res_out 700 scan_in 400 scan_out 400
+} {
+    if {![info exists budget($group)]} {
+        set budget($group) $time
+    }
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Snippet beats
-set_input_delay {*}$outside -max 600 [get_ports {sn_tvalid sn_tdata* sn_tkeep* sn_tlast sn_poff*}]
+set_input_delay {*}$outside -max $budget(sn_in) [get_ports {sn_tvalid sn_tdata* sn_tkeep* sn_tlast sn_poff*}]
 set_input_delay {*}$outside -min 0 [get_ports {sn_tvalid sn_tdata* sn_tkeep* sn_tlast sn_poff*}]
-set_output_delay {*}$outside -max 700 [get_ports sn_tready]
+set_output_delay {*}$outside -max $budget(sn_ready) [get_ports sn_tready]
 set_output_delay {*}$outside -min 0 [get_ports sn_tready]
 
 # Commands
-set_input_delay {*}$outside -max 550 [get_ports {cmd_valid cmd_kind cmd_slot* cmd_first cmd_close cmd_ignore}]
+set_input_delay {*}$outside -max $budget(cmd_in) [get_ports {cmd_valid cmd_kind cmd_slot* cmd_first cmd_close cmd_ignore}]
 set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_kind cmd_slot* cmd_first cmd_close cmd_ignore}]
-set_output_delay {*}$outside -max 750 [get_ports cmd_ready]
+set_output_delay {*}$outside -max $budget(cmd_ready) [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
 # Results
-set_input_delay {*}$outside -max 450 [get_ports res_ready]
+set_input_delay {*}$outside -max $budget(res_ready) [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
-set_output_delay {*}$outside -max 700 [get_ports {res_valid res_slot* res_sum* res_bytes*}]
+set_output_delay {*}$outside -max $budget(res_out) [get_ports {res_valid res_slot* res_sum* res_bytes*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_slot* res_sum* res_bytes*}]
 
 # Scan
-set_input_delay {*}$outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$outside -max $budget(scan_in) [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -max $budget(scan_out) [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {$scan_enable eq "free"} {
     set_input_delay {*}$outside -max 400 [get_ports scan_en]

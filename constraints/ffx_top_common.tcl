@@ -85,12 +85,18 @@ if {$scan_enable eq "free"} {
     set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
+# One core cycle of the build, which bounds the crossings and the resets
+# below. A grade's mode file sets its own before it sources this one.
+if {![info exists core_cycle]} {
+    set core_cycle 1000
+}
+
 # Crossings between ring and core
 # Configuration and counters cross by a toggle handshake through two-stage
 # synchronizers, and the data stays still for the whole handshake. The wire
 # and logic of each crossing are bounded to one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold check between the clocks, because the synchronizers own the crossing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
@@ -98,6 +104,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Resets
 # Both resets are asynchronous at the port and reach only reset synchronizers,
 # in the top and in each slice, so the wires are bounded to one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_cycle -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # No hold check on the resets, because the synchronizers own the release.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

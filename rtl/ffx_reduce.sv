@@ -2,6 +2,10 @@
 // position and the fraction table, multiplies it by c as two 16x6 products, and the products
 // are summed in a tree of four-input adders. The groups of a sweep are accumulated and the
 // totals are stored per slot, and every close returns the stored S and N one cycle later.
+// The 1.1 GHz grade (FFX_GRADE_1G1) adds one stage between the multipliers and the first
+// adder level: each lane's two half products are first joined into one lane term, and the
+// first level then adds two lane terms in place of four half products. Every token, idle
+// closes included, rides the extra stage, so results leave one cycle later in the same order.
 module ffx_reduce
   import ffx_pkg::*;
 (
@@ -28,7 +32,11 @@ module ffx_reduce
   localparam int SUM_QUADS = (PAIRS + 3) / 4;
   localparam int COUNT_QUADS = MERGE_W / 4;
   localparam int COUNT_GROUPS = (COUNT_QUADS + 3) / 4;
+`ifdef FFX_GRADE_1G1
+  localparam int STAGES = 6;
+`else
   localparam int STAGES = 5;
+`endif
 
   // L(c) = 256 p + T[m], which is {p, T[m]} since T[m] is below 256
   function automatic logic [11:0] log_of(input logic [15:0] count);
@@ -97,6 +105,19 @@ module ffx_reduce
     end
   end
 
+`ifdef FFX_GRADE_1G1
+  // lane terms, and the byte sums held one stage to stay in step
+  logic [27:0] lane_term [MERGE_W];
+  logic [17:0] bytes_level1_held [COUNT_QUADS];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < MERGE_W; lane++) begin
+      lane_term[lane] <= {product_high[lane], 6'd0} + 28'(product_low[lane]);
+    end
+    bytes_level1_held <= bytes_level1;
+  end
+`endif
+
   // lane pair terms
   logic [28:0] sum_level1 [PAIRS];
   logic [19:0] bytes_level2 [COUNT_GROUPS];
@@ -107,15 +128,23 @@ module ffx_reduce
       bytes_level2_next[group] = '0;
       for (int index = 0; index < 4; index++) begin
         if (4*group + index < COUNT_QUADS)
+`ifdef FFX_GRADE_1G1
+          bytes_level2_next[group] = bytes_level2_next[group] + 20'(bytes_level1_held[4*group+index]);
+`else
           bytes_level2_next[group] = bytes_level2_next[group] + 20'(bytes_level1[4*group+index]);
+`endif
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
+`ifdef FFX_GRADE_1G1
+      sum_level1[pair] <= 29'(lane_term[2*pair]) + 29'(lane_term[2*pair+1]);
+`else
       sum_level1[pair] <= {1'b0, product_high[2*pair], 6'd0} + 29'(product_low[2*pair])
                         + {1'b0, product_high[2*pair+1], 6'd0} + 29'(product_low[2*pair+1]);
+`endif
     end
     bytes_level2 <= bytes_level2_next;
   end
@@ -167,12 +196,12 @@ module ffx_reduce
   logic [SUM_W-1:0]   sum_next;
   logic [BYTES_W-1:0] bytes_next;
 
-  assign sum_next = (stage_first[4] ? '0 : sum_total) + SUM_W'(sum_level3);
-  assign bytes_next = (stage_first[4] ? '0 : bytes_total) + BYTES_W'(bytes_group);
+  assign sum_next = (stage_first[STAGES-1] ? '0 : sum_total) + SUM_W'(sum_level3);
+  assign bytes_next = (stage_first[STAGES-1] ? '0 : bytes_total) + BYTES_W'(bytes_group);
 
   ffx_clock_gate u_total_gate (
     .clk         (clk),
-    .enable      (stage_valid[4]),
+    .enable      (stage_valid[STAGES-1]),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
@@ -191,7 +220,7 @@ module ffx_reduce
 
     ffx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_valid[4] && stage_last[4] && stage_slot[4] == 4'(slot)),
+      .enable      (stage_valid[STAGES-1] && stage_last[STAGES-1] && stage_slot[STAGES-1] == 4'(slot)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -214,11 +243,11 @@ module ffx_reduce
       close_ready <= 1'b0;
       idle_ready <= 1'b0;
     end else begin
-      close_ready <= stage_valid[4] && stage_last[4] && stage_close[4];
-      idle_ready <= stage_idle[4];
+      close_ready <= stage_valid[STAGES-1] && stage_last[STAGES-1] && stage_close[STAGES-1];
+      idle_ready <= stage_idle[STAGES-1];
     end
-    close_slot <= stage_slot[4];
-    idle_slot <= stage_idle_slot[4];
+    close_slot <= stage_slot[STAGES-1];
+    idle_slot <= stage_idle_slot[STAGES-1];
   end
 
   assign result_push = close_ready || idle_ready;

@@ -5,6 +5,10 @@ set build $::env(FLOW_BUILD)
 set flow_dir [file dirname [file dirname [info script]]]
 
 source $flow_dir/$::env(FLOW_LEVEL)/settings.tcl
+# A grade's settings file, named by the make include, changes some of them.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 source $flow_dir/common/platform.tcl
 set_thread_count $::env(FLOW_THREADS)
 

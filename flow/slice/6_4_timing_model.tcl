@@ -13,7 +13,13 @@ set ::port_drivers 0
 load_stage 6_final
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+# A build whose own extraction keeps the vias' resistance names its SPEF in
+# FLOW_RC_SPEF; the others extract here.
+if {[info exists ::env(FLOW_RC_SPEF)] && $::env(FLOW_RC_SPEF) ne ""} {
+    read_spef $::env(FLOW_RC_SPEF)
+} else {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+}
 file mkdir $build/views
 write_timing_model -scene $corner -library_name ${design}_$corner $build/views/${design}_$corner.lib
 

@@ -31,6 +31,8 @@ set groups {
     "command ready" output {cmd_ready}
     "result ready" input {res_ready}
     "results" output {res_valid res_slot* res_sum* res_bytes*}
+    "scan in" input {scan_in*}
+    "scan out" output {scan_out*}
 }
 
 set report [open $build/reports/3_place_budgets.rpt w]

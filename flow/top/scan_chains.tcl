@@ -87,3 +87,50 @@ proc stitch_top {core_chains ring_chain band} {
     stitch_columns $core_flops $core_chains $band
     stitch_columns $ring_flops [list $ring_chain] $band
 }
+
+# A pipeline flop on each slice chain's way to its top port, placed above
+# the port halfway up to the slice's pin, in the column channel that the
+# wire runs down, to split the wire. It is a scan flop
+# whose D and SI both take the slice's output, so it passes the chain in
+# either mode, and, like every flop of the chains, it inverts. It drives
+# the net that the slice's pin drove, port buffer and all.
+proc pipeline_slice_chains {master slices chains_per_slice} {
+    set block [ord::get_db_block]
+    set flop_master [[ord::get_db] findMaster $master]
+    if {$flop_master eq "NULL"} {
+        error "scan: no cell $master"
+    }
+    set clock [[$block findBTerm clk] getNet]
+    set scan_enable [$block findNet scan_en]
+    set index 0
+    foreach slice $slices {
+        set inst [$block findInst $slice]
+        for {set chain 0} {$chain < $chains_per_slice} {incr chain} {
+            set pin [$inst findITerm "scan_out\[$chain\]"]
+            set port [$block findBTerm "scan_out\[$index\]"]
+            set net [$pin getNet]
+            if {$net eq "NULL"} {
+                error "scan: $slice/scan_out\[$chain\] has no net"
+            }
+            set flop [odb::dbInst_create $block $flop_master "scan_pipe_$index"]
+            set input [odb::dbNet_create $block "scan_pipe_${index}_d"]
+            $pin disconnect
+            $pin connect $input
+            [$flop findITerm D] connect $input
+            [$flop findITerm SI] connect $input
+            [$flop findITerm QN] connect $net
+            [$flop findITerm SE] connect $scan_enable
+            [$flop findITerm CLK] connect $clock
+            set from [$pin getBBox]
+            set to [$port getBBox]
+            set x [$to xCenter]
+            set y [expr {([$from yCenter] + [$to yCenter]) / 2}]
+            $flop setLocation $x $y
+            $flop setPlacementStatus PLACED
+            puts [format "scan: pipeline flop scan_pipe_%d at (%.2f, %.2f) um" $index \
+                [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+            incr index
+        }
+    }
+    global_connect
+}
