@@ -190,6 +190,10 @@ ci:
 signoff: views-slice images-slice final-top images-top kit-update views-slice-eco eco-slice eco-top images-eco views
 	scripts/signoff.sh
 
+# The late kit update's ECO of both levels, each from its signed database
+.PHONY: eco
+eco: kit-update views-slice-eco eco-slice eco-top images-eco
+
 # Top, synthesized with the slices as black boxes
 TOP := ffx_top
 TOP_BUILD := build/ffx_top
@@ -219,3 +223,4 @@ include grade.mk
 include tools/sizes.mk
 include views.mk
 include checks.mk
+include checks_1g1.mk

@@ -170,7 +170,8 @@ $(eval $(call g1_top_stage,4_1_cts,4_1_cts,$(G1_TOP_BUILD)/3_place.odb))
 $(eval $(call g1_top_stage,4_cts,4_2_repair,$(G1_TOP_BUILD)/4_1_cts.odb))
 $(eval $(call g1_top_stage,5_1_global_route,5_1_global_route,$(G1_TOP_BUILD)/4_cts.odb))
 $(eval $(call g1_top_stage,5_route,5_2_detailed_route,$(G1_TOP_BUILD)/5_1_global_route.odb))
-$(eval $(call g1_top_stage,6_1_fill,6_1_fill,$(G1_TOP_BUILD)/5_route.odb))
+$(eval $(call g1_top_stage,5_3_routed_repair,5_3_routed_repair,$(G1_TOP_BUILD)/5_route.odb))
+$(eval $(call g1_top_stage,6_1_fill,6_1_fill,$(G1_TOP_BUILD)/5_3_routed_repair.odb))
 $(eval $(call g1_top_stage,6_final,6_2_final,$(G1_TOP_BUILD)/6_1_fill.odb))
 
 place-top-$(G1): $(G1_TOP_BUILD)/3_place.odb

@@ -97,6 +97,13 @@ if {![info exists core_cycle]} {
 # and logic of each crossing are bounded to one core cycle.
 set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# In the layout flow scan_en is free, and its paths into the ring domain
+# take the crossing's bound above, although scan_en only has to settle within
+# one shift cycle. A grade that sets shift_cycle bounds them by that instead,
+# so that repair does not spend cells on them.
+if {$scan_enable eq "free" && [info exists shift_cycle]} {
+    set_max_delay $shift_cycle -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
 # No hold check between the clocks, because the synchronizers own the crossing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -59,7 +59,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/ffx_slice_func.sdc"
+      "constraints/ffx_slice_1g1_func.sdc"
     ]
   },
   "goal": {

@@ -89,7 +89,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/ffx_top_func.sdc"
+      "constraints/ffx_top_1g1_func.sdc"
     ]
   },
   "goal": {

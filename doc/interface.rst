@@ -528,3 +528,37 @@ snippet is in the slot's histogram within S + 7 cycles (23) of its last
 beat. ``cmd_first`` with ``cmd_ignore`` ignores the snippet and leaves the
 slot's stored bins as they are. Bins saturate at 65535. An idle close returns the result of
 the slot's last merge. Results leave in command order.
+
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade (configurations ``ffx_slice_1g1`` and ``ffx_top_1g1``)
+runs ``clk`` at 0.909 ns and keeps every port, name, rule and external
+delay above. Its design files set the define ``FFX_GRADE_1G1``, which
+changes the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz build
+     - 1.1 GHz grade
+   * - Reduction stages from a merge write to the stored S and N
+     - 5
+     - 6
+   * - Result of a closing snippet or an idle close at ``res_valid``
+     - as the merge order gives
+     - one cycle later, in the same order
+   * - Export record of a closed flow
+     - as the slice result gives
+     - one cycle later
+   * - Flops between a core chain (0 to 19) and its ``scan_in`` and
+       ``scan_out`` ports
+     - 0
+     - 2 (a pipeline flop in the top at each end, each inverting like
+       every chain flop)
+
+The merge, its deadline of S + 7 cycles after a snippet's last beat, the
+acceptance rules, the result order and the throughput of one beat per cycle
+are the same in both. Because an idle close rides the reduction like a merge,
+it still returns the slot's last merge, one cycle later.

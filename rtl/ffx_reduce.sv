@@ -1,11 +1,7 @@
 // Reduction of every merged group into S and N. Each lane takes L(c) from the leading-one
-// position and the fraction table, multiplies it by c as two 16x6 products, and the products
-// are summed in a tree of four-input adders. The groups of a sweep are accumulated and the
-// totals are stored per slot, and every close returns the stored S and N one cycle later.
-// The 1.1 GHz grade (FFX_GRADE_1G1) adds one stage between the multipliers and the first
-// adder level: each lane's two half products are first joined into one lane term, and the
-// first level then adds two lane terms in place of four half products. Every token, idle
-// closes included, rides the extra stage, so results leave one cycle later in the same order.
+// position and the fraction table, multiplies it by c as two 16x6 products, and a tree of
+// adders sums the products. The sweep's totals are stored per slot for the closes. The
+// 1.1 GHz grade (FFX_GRADE_1G1) joins each lane's two products in a stage of their own.
 module ffx_reduce
   import ffx_pkg::*;
 (

@@ -8,7 +8,8 @@ def = "build/ffx_slice_1g1/6_final.def"
 gds = "build/ffx_slice_1g1/6_final.gds"
 
 # Partition budgets: the time outside the slice at each group of pins, the
-# worst slice at the grade's first top placement rounded up to 50 ps
+# worst slice at the grade's first top placements plus 20 ps, rounded up to
+# 50 ps
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
@@ -39,11 +40,11 @@ output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "*"

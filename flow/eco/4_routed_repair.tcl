@@ -72,12 +72,14 @@ if {$::env(FLOW_LEVEL) eq "top"} {
     flow_hook top/hold_repair
 }
 lassign [split $signal_layers -] bottom_layer top_layer
-repair_routed_timing -setup_margin $eco_routed_setup_margin -hold_margin $eco_routed_hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -repair_args {-skip_remap -skip_cell_moves -skip_placing_again} \
-    -hold_args $hold_repair_options \
-    -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+set routed_setup_margin $eco_routed_setup_margin
+set routed_hold_margin $eco_routed_hold_margin
+set routed_slew_margin $eco_slew_margin
+set routed_cap_margin $eco_cap_margin
+flow_hook routed_repair
+if {![info exists routed_repair_done]} {
+    error "the layout tool has no repair on extracted wires"
+}
 
 check_flow_rules {VDD VSS}
 save_stage 5_route

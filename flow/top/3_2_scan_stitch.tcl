@@ -8,10 +8,10 @@ source $flow_dir/common/checks.tcl
 load_stage 3_1_global_place
 
 stitch_top $core_chains $ring_chain $scan_band
-# A grade whose settings name a pipeline cell gives every slice chain a
-# pipeline flop on its way to the top's port.
-if {[info exists slice_scan_pipeline]} {
-    pipeline_slice_chains $slice_scan_pipeline {u_slice0 u_slice1 u_slice2 u_slice3} 4
+# A grade whose settings name a pipeline cell gives every core chain a
+# pipeline flop on its way from the top's port and one on its way back.
+if {[info exists scan_pipeline]} {
+    pipeline_core_chains $scan_pipeline {u_slice0 u_slice1 u_slice2 u_slice3} 4 $core_chains
 }
 check_flow_rules {}
 

@@ -4,7 +4,7 @@ source [file dirname [info script]]/../common/stage.tcl
 source [file dirname [info script]]/views.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage $routed_stage
 
 # Fillers carry only the rails, so they go in after routing. Decap cells
 # stay out, since their metal could break spacing to the routed wires. A gap

@@ -88,49 +88,95 @@ proc stitch_top {core_chains ring_chain band} {
     stitch_columns $ring_flops [list $ring_chain] $band
 }
 
-# A pipeline flop on each slice chain's way to its top port, placed above
-# the port halfway up to the slice's pin, in the column channel that the
-# wire runs down, to split the wire. It is a scan flop
-# whose D and SI both take the slice's output, so it passes the chain in
-# either mode, and, like every flop of the chains, it inverts. It drives
-# the net that the slice's pin drove, port buffer and all.
-proc pipeline_slice_chains {master slices chains_per_slice} {
+# A pipeline flop on each core chain's way from its top port and one on its
+# way back. The scan ports sit on the south edge, and the chains end at the
+# slices' north pins or in the north strip, which is too far for one cycle
+# at the grade's period with the 400 ps outside the port. Each flop is placed
+# above its port, halfway up to the chain's end, in the column channel that
+# the wires run down, to split the wire. It is a scan flop whose D and SI
+# both take the chain, so it passes it in either mode, and, like every flop
+# of the chains, it inverts.
+proc pipeline_core_chains {master slices chains_per_slice top_chains} {
     set block [ord::get_db_block]
     set flop_master [[ord::get_db] findMaster $master]
     if {$flop_master eq "NULL"} {
         error "scan: no cell $master"
     }
-    set clock [[$block findBTerm clk] getNet]
-    set scan_enable [$block findNet scan_en]
     set index 0
     foreach slice $slices {
         set inst [$block findInst $slice]
         for {set chain 0} {$chain < $chains_per_slice} {incr chain} {
-            set pin [$inst findITerm "scan_out\[$chain\]"]
-            set port [$block findBTerm "scan_out\[$index\]"]
-            set net [$pin getNet]
-            if {$net eq "NULL"} {
-                error "scan: $slice/scan_out\[$chain\] has no net"
+            foreach side {in out} {
+                set pin [$inst findITerm "scan_${side}\[$chain\]"]
+                pipeline_flop $flop_master $pin $pin $side $index
             }
-            set flop [odb::dbInst_create $block $flop_master "scan_pipe_$index"]
-            set input [odb::dbNet_create $block "scan_pipe_${index}_d"]
-            $pin disconnect
-            $pin connect $input
-            [$flop findITerm D] connect $input
-            [$flop findITerm SI] connect $input
-            [$flop findITerm QN] connect $net
-            [$flop findITerm SE] connect $scan_enable
-            [$flop findITerm CLK] connect $clock
-            set from [$pin getBBox]
-            set to [$port getBBox]
-            set x [$to xCenter]
-            set y [expr {([$from yCenter] + [$to yCenter]) / 2}]
-            $flop setLocation $x $y
-            $flop setPlacementStatus PLACED
-            puts [format "scan: pipeline flop scan_pipe_%d at (%.2f, %.2f) um" $index \
-                [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
             incr index
         }
     }
+
+    # The top's own chains: the port's net joins the chain's first or last
+    # flop straight, since the stitch connected it so.
+    foreach chain $top_chains {
+        foreach side {in out} {
+            set net [[$block findBTerm "scan_${side}\[$chain\]"] getNet]
+            set end_pin [expr {$side eq "in" ? "SI" : "QN"}]
+            set end ""
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq $end_pin} {
+                    set end $iterm
+                }
+            }
+            if {$end eq ""} {
+                error "scan: scan_${side}\[$chain\] does not meet the end of its chain"
+            }
+            pipeline_flop $flop_master "" $end $side $chain
+        }
+    }
     global_connect
+}
+
+# The flop cuts the chain next to the slice's pin, or, with no pin given,
+# next to the top's port. end is the far end of the wire, which sets the
+# flop's height.
+proc pipeline_flop {master pin end side index} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm "scan_${side}\[$index\]"]
+    set name "scan_pipe_${side}_$index"
+    set flop [odb::dbInst_create $block $master $name]
+    set cut [odb::dbNet_create $block "${name}_net"]
+    if {$pin ne ""} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            error "scan: [[$pin getInst] getName]/[[$pin getMTerm] getName] has no net"
+        }
+        $pin disconnect
+        $pin connect $cut
+        set inner $cut
+        set outer $net
+    } else {
+        set net [$port getNet]
+        $port disconnect
+        $port connect $cut
+        set inner $net
+        set outer $cut
+    }
+    if {$side eq "in"} {
+        [$flop findITerm D] connect $outer
+        [$flop findITerm SI] connect $outer
+        [$flop findITerm QN] connect $inner
+    } else {
+        [$flop findITerm D] connect $inner
+        [$flop findITerm SI] connect $inner
+        [$flop findITerm QN] connect $outer
+    }
+    [$flop findITerm SE] connect [$block findNet scan_en]
+    [$flop findITerm CLK] connect [[$block findBTerm clk] getNet]
+
+    set to [$port getBBox]
+    set x [$to xCenter]
+    set y [expr {([[$end getBBox] yCenter] + [$to yCenter]) / 2}]
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "scan: pipeline flop %s at (%.2f, %.2f) um" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }

@@ -58,3 +58,6 @@ set repeater_rows 4
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Fill starts from the routed database
+set routed_stage 5_route

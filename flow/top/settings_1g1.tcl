@@ -1,7 +1,16 @@
 # ffx_top layout settings of the 1.1 GHz grade, over those of the 1.0 GHz
 # build (settings.tcl). The outline, pins and floorplan concept stay.
 
-# Scan: each slice chain gets a pipeline flop on its way to the top's port,
-# since at 909 ps the wire from a slice's scan output to the port is too long
-# for one cycle (the worst flat path of the 1.0 GHz build after its ECO).
-set slice_scan_pipeline SDFHx1_ASAP7_75t_L
+# Scan: every core chain, the slices' and the top's own, gets a pipeline
+# flop on its way from the top's port and one on its way back. At 909 ps the
+# wires between the south edge's scan ports and the chains' ends at the
+# slices' north pins and in the strip are too long for one cycle with the
+# specification's 400 ps outside: the slice's scan output was the worst flat
+# path of the 1.0 GHz build after its ECO, the slice's scan input used 702 ps
+# outside the slice at the grade's first top placement, and the placer
+# pulled the last flop of a top chain, with its clock gate, from the strip
+# down to the south edge.
+set scan_pipeline SDFHx1_ASAP7_75t_L
+
+# Fill starts from the last repair on extracted wires
+set routed_stage 5_3_routed_repair
