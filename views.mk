@@ -1,44 +1,69 @@
-# Hand-off views of both levels, in the frozen build and after the late kit
-# update, each set in build/views/CONFIGURATION
+# Hand-off views of both levels, in the frozen build, after the late kit
+# update and in the 1.1 GHz grade, each set in build/views/CONFIGURATION
 
 views_default_goal := $(.DEFAULT_GOAL)
 
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_CONFIGS := ffx_slice ffx_top ffx_slice_eco ffx_top_eco
+VIEW_CONFIGS := ffx_slice ffx_top ffx_slice_eco ffx_top_eco ffx_slice_1g1 ffx_top_1g1
+VIEW_GRADE_CONFIGS := ffx_slice_1g1 ffx_top_1g1
 
-.PHONY: views check-views check-views-broken
+.PHONY: views views-1g1 check-views check-views-broken
 
 # Each configuration: its design, level, build, the stage macro that runs
-# its scripts (the ECO's on the updated kit), and for a top the slice views
+# its scripts (the ECO's and the grade's on the updated kit), and for a top
+# the slice views, constraints and the netlist that its timing model reads
 view_design_ffx_slice := $(SLICE)
 view_design_ffx_slice_eco := $(SLICE)
+view_design_ffx_slice_1g1 := $(SLICE)
 view_design_ffx_top := $(TOP)
 view_design_ffx_top_eco := $(TOP)
+view_design_ffx_top_1g1 := $(TOP)
 view_level_ffx_slice := slice
 view_level_ffx_slice_eco := slice
+view_level_ffx_slice_1g1 := slice
 view_level_ffx_top := top
 view_level_ffx_top_eco := top
+view_level_ffx_top_1g1 := top
 view_build_ffx_slice := $(SLICE_BUILD)
 view_build_ffx_slice_eco := $(SLICE_ECO_BUILD)
+view_build_ffx_slice_1g1 := $(G1_SLICE_BUILD)
 view_build_ffx_top := $(TOP_BUILD)
 view_build_ffx_top_eco := $(TOP_ECO_BUILD)
+view_build_ffx_top_1g1 := $(G1_TOP_BUILD)
 view_stage_ffx_slice := layout_stage
 view_stage_ffx_slice_eco := eco_stage
+view_stage_ffx_slice_1g1 := eco_stage
 view_stage_ffx_top := layout_stage
 view_stage_ffx_top_eco := eco_stage
+view_stage_ffx_top_1g1 := eco_stage
 view_home_ffx_slice := $(FLOW_HOME)
 view_home_ffx_slice_eco := $(KIT_HOME)
+view_home_ffx_slice_1g1 := $(KIT_HOME)
 view_home_ffx_top := $(FLOW_HOME)
 view_home_ffx_top_eco := $(KIT_HOME)
+view_home_ffx_top_1g1 := $(KIT_HOME)
 view_slices_ffx_top := $(SLICE_VIEWS)
 view_slices_ffx_top_eco := $(SLICE_ECO_VIEWS)
+view_slices_ffx_top_1g1 := $(G1_SLICE_VIEWS)
+view_sdc_ffx_top := $(TOP_SDC)
+view_sdc_ffx_top_eco := $(TOP_SDC)
+view_sdc_ffx_top_1g1 := $(G1_TOP_SDC)
+view_constraints_ffx_top := $(TOP_CONSTRAINTS)
+view_constraints_ffx_top_eco := $(TOP_CONSTRAINTS)
+view_constraints_ffx_top_1g1 := $(G1_TOP_CONSTRAINTS)
+view_netlist_ffx_top_1g1 := $(G1_TOP_BUILD)/1_synth.v
+
+# The grade's top model reads the hand-off SPEF, which has the vias'
+# resistance, as the grade's slice model reads its own extraction.
+view_rc_ffx_top_1g1 := $(VIEWS)/ffx_top_1g1/$(TOP)_SS.spef
 
 view_files = $(foreach config,$(1),$(addprefix $(VIEWS)/$(config)/$(view_design_$(config)),.gds .lef .v \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc)))
 
 views: $(call view_files,$(VIEW_CONFIGS))
+views-1g1: $(call view_files,$(VIEW_GRADE_CONFIGS))
 
 # $(call view_set,CONFIG): SPEF, SDC, GDS and netlist of every configuration.
 # The router's extraction leaves the vias' resistance out, so the SPEF is
@@ -73,8 +98,15 @@ endef
 
 $(foreach config,$(VIEW_CONFIGS),$(eval $(call view_set,$(config))))
 $(foreach config,$(VIEW_CONFIGS),$(eval $(VIEWS)/$(config)/%: export VIEW_OUT = $(VIEWS)/$(config)))
-$(foreach config,ffx_top ffx_top_eco,$(eval $(VIEWS)/$(config)/%: export SLICE_LEF = $(view_slices_$(config))/$(SLICE).lef))
-$(foreach config,ffx_top ffx_top_eco,$(eval $(VIEWS)/$(config)/%: export SLICE_LIB = $(view_slices_$(config))/$(SLICE)_SS.lib))
+$(foreach config,ffx_top ffx_top_eco ffx_top_1g1,$(eval $(VIEWS)/$(config)/%: export SLICE_LEF = $(view_slices_$(config))/$(SLICE).lef))
+$(foreach config,ffx_top ffx_top_eco ffx_top_1g1,$(eval $(VIEWS)/$(config)/%: export SLICE_LIB = $(view_slices_$(config))/$(SLICE)_SS.lib))
+
+# The grade's scripts take its settings, and its hand-off SDC comes from the
+# grade's own mode files.
+$(VIEWS)/ffx_slice_1g1/%: export FLOW_SETTINGS = $(G1_SLICE_SETTINGS)
+$(VIEWS)/ffx_top_1g1/%: export FLOW_SETTINGS = $(G1_TOP_SETTINGS)
+$(foreach config,$(VIEW_GRADE_CONFIGS),$(eval $(VIEWS)/$(config)/$(view_design_$(config))_%.sdc: \
+	export VIEW_SDC = constraints/$(config)_$$*.sdc))
 
 # The slice's abstract and Liberty are those that its top is built with.
 # $(call slice_views,CONFIG,SLICE_VIEWS)
@@ -90,6 +122,7 @@ endef
 
 $(eval $(call slice_views,ffx_slice,$(SLICE_VIEWS)))
 $(eval $(call slice_views,ffx_slice_eco,$(SLICE_ECO_VIEWS)))
+$(eval $(call slice_views,ffx_slice_1g1,$(G1_SLICE_VIEWS)))
 
 # The top's abstract, and its Liberty written one corner a session
 # $(call top_views,CONFIG)
@@ -98,20 +131,22 @@ $(VIEWS)/$(1)/lef.inputs: $(view_build_$(1))/6_final.odb FORCE
 	$$(call content_stamp,$$@,flow/top/6_4_abstract.tcl flow/common/stage.tcl $(view_slices_$(1))/$(SLICE).lef $(view_build_$(1))/6_final.odb)
 
 $(VIEWS)/$(1)/$(TOP).lef: $(VIEWS)/$(1)/lef.inputs
-	$$(call $(view_stage_$(1)),top,$(TOP),$(view_build_$(1)),flow/top/6_4_abstract.tcl,,,$(view_build_$(1))/logs/6_4_abstract.log,)
+	$$(call $(view_stage_$(1)),top,$(TOP),$(view_build_$(1)),flow/top/6_4_abstract.tcl,$(view_netlist_$(1)),,$(view_build_$(1))/logs/6_4_abstract.log,)
 
 .PRECIOUS: $(VIEWS)/$(1)/lib_%.inputs
-$(VIEWS)/$(1)/lib_%.inputs: $(view_build_$(1))/6_final.odb FORCE
-	$$(call content_stamp,$$@,flow/top/6_5_timing_model.tcl $(wildcard flow/common/*.tcl) $(TOP_CONSTRAINTS) \
-	  $(foreach corner,$(VIEW_CORNERS),$(view_slices_$(1))/$(SLICE)_$(corner).lib) $(view_build_$(1))/6_final.odb)
+$(VIEWS)/$(1)/lib_%.inputs: $(view_build_$(1))/6_final.odb $(view_rc_$(1)) FORCE
+	$$(call content_stamp,$$@,flow/top/6_5_timing_model.tcl $(wildcard flow/common/*.tcl) $(view_constraints_$(1)) \
+	  $(foreach corner,$(VIEW_CORNERS),$(view_slices_$(1))/$(SLICE)_$(corner).lib) $(view_build_$(1))/6_final.odb$(if $(view_rc_$(1)), $(view_rc_$(1))))
 
 $(VIEWS)/$(1)/$(TOP)_%.lib: export FLOW_VIEW_CORNER = $$*
+$(if $(view_rc_$(1)),$(VIEWS)/$(1)/$(TOP)_%.lib: export FLOW_RC_SPEF = $(view_rc_$(1)))
 $(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEWS)/$(1)/lib_%.inputs
-	$$(call $(view_stage_$(1)),top,$(TOP),$(view_build_$(1)),flow/top/6_5_timing_model.tcl,,$(TOP_SDC),$(view_build_$(1))/logs/6_5_timing_model_$$*.log,)
+	$$(call $(view_stage_$(1)),top,$(TOP),$(view_build_$(1)),flow/top/6_5_timing_model.tcl,$(view_netlist_$(1)),$(view_sdc_$(1)),$(view_build_$(1))/logs/6_5_timing_model_$$*.log,)
 endef
 
 $(eval $(call top_views,ffx_top))
 $(eval $(call top_views,ffx_top_eco))
+$(eval $(call top_views,ffx_top_1g1))
 
 # Each set is read back: the GDS, the abstract and Liberty in the timer, and
 # the netlist linked against them with its SPEF and each mode's SDC. The
@@ -119,6 +154,7 @@ $(eval $(call top_views,ffx_top_eco))
 CHECK_VIEWS := build/checks/views
 check_views_slice_ffx_top := $(VIEWS)/ffx_slice
 check_views_slice_ffx_top_eco := $(VIEWS)/ffx_slice_eco
+check_views_slice_ffx_top_1g1 := $(VIEWS)/ffx_slice_1g1
 
 # $(call check_view_part,CONFIG,DIR,PART,MODE,LOG)
 define check_view_part

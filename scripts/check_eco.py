@@ -74,8 +74,8 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], help="NAME=FILE")
     parser.add_argument("--layout", action="append", default=[], help="NAME=SIGNED_DEF,ECO_DEF")
     args = parser.parse_args()
-    if not args.netlist or not args.layout:
-        print("check_eco: error: give at least one --netlist and one --layout", file=sys.stderr)
+    if not args.netlist and not args.layout:
+        print("check_eco: error: give at least one --netlist or --layout", file=sys.stderr)
         return 2
 
     failures = 0

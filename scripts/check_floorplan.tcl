@@ -4,6 +4,9 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/slice/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
+    source $::env(CHECK_SETTINGS)
+}
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -32,8 +35,8 @@ proc um {value} {
 }
 
 # Utilization
-# Repair buffers come on top of the 46% that the floorplan sizes for, so
-# the placed design may lie up to utilization_growth above it.
+# Repair buffers come on top of the utilization that the floorplan sizes
+# for, so the placed design may lie up to utilization_growth above it.
 set utilization_growth 0.06
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0

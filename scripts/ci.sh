@@ -5,9 +5,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The top's function runs take the longest, so they run beside the other
-# steps, and the two share the machine's threads.
+# steps, and the two share the machine's threads. The grade's function runs
+# go beside its builds in the same way.
 top_jobs="${CI_TOP_JOBS:-9}"
 jobs="${CI_JOBS:-6}"
+grade_jobs="${CI_GRADE_JOBS:-4}"
 passed=0
 failed=0
 failures=()
@@ -81,8 +83,28 @@ step kit_update_broken make check-kit-broken
 step slice_eco_lock signoff run signoff/ffx_slice_eco.toml --only lock -j "$jobs" --out build/signoff/ci_slice_eco_lock
 step top_eco_lock signoff run signoff/ffx_top_eco.toml --only lock -j "$jobs" --out build/signoff/ci_top_eco_lock
 
+# The 1.1 GHz grade: function at both levels, and the early constraint
+# checks of its synthesized top and its slice through placement, which need
+# the updated kit
+{
+    run_step slice_1g1_function signoff run signoff/ffx_slice_1g1.toml --only lock,design,bench -j "$grade_jobs" \
+        --out build/signoff/ci_slice_1g1_function
+    run_step top_1g1_function signoff run signoff/ffx_top_1g1.toml --only lock,design,bench -j "$grade_jobs" \
+        --out build/signoff/ci_top_1g1_function
+} &
+grade_function=$!
+step top_1g1_synthesis make THREADS="$jobs" synth-top-1g1
+step top_1g1_early signoff run signoff/ffx_top_1g1.toml --early build/ffx_top_1g1/1_synth.v -j "$jobs" \
+    --out build/signoff/ci_top_1g1_early
+step slice_1g1_flow make THREADS="$jobs" place-slice-1g1
+step slice_1g1_early signoff run signoff/ffx_slice_1g1.toml --early build/ffx_slice_1g1/3_place.def -j "$jobs" \
+    --out build/signoff/ci_slice_1g1_early
+
 wait "$top_function"
 report_step top_function
+wait "$grade_function"
+report_step slice_1g1_function
+report_step top_1g1_function
 
 # Listed misses: each must still fail and stand in signoff/pending under its
 # own name. One that passes has a stale row, which fails the landing.

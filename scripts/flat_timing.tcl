@@ -370,7 +370,11 @@ if {$mode ne "func"} {
         that is the reference from which the slice's SDC helper counts its budgets on the slice's own layout."
     say "inputs: latest arrival at the pin less the reference"
     say "outputs: period less setup uncertainty less (required time at the pin less the reference)"
+    # A grade's slice has budgets of its own, named in FLAT_BUDGETS.
     set budget_file signoff/ffx_slice.toml
+    if {[info exists ::env(FLAT_BUDGETS)]} {
+        set budget_file $::env(FLAT_BUDGETS)
+    }
     if {[catch {read_port_budgets $root/$budget_file} budget_entries]} {
         problem budgets "$budget_file not read: $budget_entries"
         set budget_entries {}

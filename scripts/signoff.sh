@@ -1,10 +1,18 @@
 #!/bin/bash
-# Sign-off of every level in the frozen build and after the late kit update,
-# and the project's own checks. The own checks run beside the sign-off
-# runs; the two slices run together, and each top after its slice.
-# Each run has its own output folder, and the last line counts the steps.
+# Sign-off of every level in the frozen build, after the late kit update and
+# in the 1.1 GHz grade, and the project's own checks. The own checks run
+# beside the sign-off runs; the slices run together, and each top after its
+# slice. Each run has its own output folder, and the last line counts the
+# steps. "signoff.sh 1g1" signs off the grade alone.
 set -u
 cd "$(dirname "$0")/.."
+
+scope="${1:-all}"
+case "$scope" in
+    all) logs=build/signoff_logs ;;
+    1g1) logs=build/signoff_logs_1g1 ;;
+    *) echo "usage: $0 [1g1]" >&2; exit 2 ;;
+esac
 
 jobs="${SIGNOFF_JOBS:-4}"
 check_threads="${SIGNOFF_CHECK_THREADS:-3}"
@@ -24,15 +32,15 @@ fi
 step() {
     local name="$1"
     shift
-    if "$@" > "build/signoff_logs/${name}.log" 2>&1; then
-        echo pass > "build/signoff_logs/${name}.result"
+    if "$@" > "$logs/${name}.log" 2>&1; then
+        echo pass > "$logs/${name}.result"
     else
-        echo FAIL > "build/signoff_logs/${name}.result"
+        echo FAIL > "$logs/${name}.result"
     fi
 }
 
-mkdir -p build/signoff_logs
-rm -f build/signoff_logs/*.result build/signoff_logs/*.log
+mkdir -p "$logs"
+rm -f "$logs"/*.result "$logs"/*.log
 
 # Own checks of what the command doesn't measure, each with the broken
 # inputs that it must catch, on the frozen build and then on the ECO
@@ -49,7 +57,8 @@ own_checks() {
     step scan_broken tests/scan/run_broken.sh
     step slice_xcheck tests/xcheck/run_slice.sh
     step top_xcheck tests/xcheck/run_top.sh
-    step views make -j "$check_threads" check-views
+    step views make -j "$check_threads" check-views-ffx_slice check-views-ffx_top check-views-ffx_slice_eco \
+        check-views-ffx_top_eco
     step views_broken make check-views-broken
     step eco_configs make check-eco-configs
     step eco_targets make check-eco
@@ -65,27 +74,71 @@ own_checks() {
     step eco_top_scan env SLICE_NETLIST=build/ffx_slice_eco/6_final.v TOP_NETLIST=build/ffx_top_eco/6_final.v \
         BUILD_DIR=build/scan/ffx_top_eco tests/scan/run.sh top
 }
-own_checks &
-checks_run=$!
 
-# The command's verdict: only SIGNOFF PASS signs a level off.
-step slice_signoff signoff run signoff/ffx_slice.toml -j "$slice_jobs" "${options[@]}" --out build/signoff/ffx_slice &
-slice_run=$!
-step slice_eco_signoff signoff run signoff/ffx_slice_eco.toml -j "$slice_jobs" "${options[@]}" \
-    --out build/signoff/ffx_slice_eco &
-slice_eco_run=$!
-wait "$slice_run" "$slice_eco_run"
-step top_signoff signoff run signoff/ffx_top.toml -j "$jobs" "${options[@]}" --out build/signoff/ffx_top
-step top_eco_signoff signoff run signoff/ffx_top_eco.toml -j "$jobs" "${options[@]}" --out build/signoff/ffx_top_eco
-wait "$checks_run"
+# The grade's own checks, each with its broken inputs
+grade_checks() {
+    step slice_floorplan_1g1 make check-floorplan-slice-1g1
+    step slice_floorplan_broken_1g1 make check-floorplan-1g1-broken
+    step top_layout_1g1 make check-top-1g1
+    step cells_1g1 make check-cells-1g1
+    step layout_checks_broken_1g1 make -j "$check_threads" check-layout-1g1-broken
+    step flat_timing_1g1 make THREADS="$check_threads" flat-timing-1g1
+    step flat_timing_broken_1g1 make THREADS="$check_threads" flat-timing-1g1-broken
+    step scan_1g1 make check-scan-1g1
+    step scan_broken_1g1 make check-scan-1g1-broken
+    step slice_xcheck_1g1 make check-xcheck-slice-1g1
+    step top_xcheck_1g1 make check-xcheck-top-1g1
+    step xcheck_broken_1g1 make check-xcheck-1g1-broken
+    step views_1g1 make -j "$check_threads" check-views-ffx_slice_1g1 check-views-ffx_top_1g1
+    step views_broken_1g1 make check-views-1g1-broken
+    step banned_1g1 make check-banned-1g1
+    step banned_broken_1g1 make check-banned-1g1-broken
+}
+
+# The command's verdict: only SIGNOFF PASS signs a level off. The grade's
+# top reads its slice's report, so the slice's run goes first.
+signoff_slice_1g1() {
+    step slice_1g1_signoff signoff run signoff/ffx_slice_1g1.toml -j "$1" "${options[@]}" --out build/signoff/ffx_slice_1g1
+}
+signoff_top_1g1() {
+    step top_1g1_signoff signoff run signoff/ffx_top_1g1.toml -j "$jobs" "${options[@]}" --out build/signoff/ffx_top_1g1
+}
+
+if [ "$scope" = 1g1 ]; then
+    grade_checks &
+    checks_run=$!
+    signoff_slice_1g1 "$jobs"
+    signoff_top_1g1
+    wait "$checks_run"
+    levels="ffx_slice_1g1 ffx_top_1g1"
+else
+    { own_checks; grade_checks; } &
+    checks_run=$!
+
+    # The three slices run together. A top's run takes up to 36 GB, so the
+    # tops run one at a time, after every slice.
+    step slice_signoff signoff run signoff/ffx_slice.toml -j "$slice_jobs" "${options[@]}" --out build/signoff/ffx_slice &
+    slice_run=$!
+    step slice_eco_signoff signoff run signoff/ffx_slice_eco.toml -j "$slice_jobs" "${options[@]}" \
+        --out build/signoff/ffx_slice_eco &
+    slice_eco_run=$!
+    signoff_slice_1g1 "$slice_jobs" &
+    slice_1g1_run=$!
+    wait "$slice_run" "$slice_eco_run" "$slice_1g1_run"
+    step top_signoff signoff run signoff/ffx_top.toml -j "$jobs" "${options[@]}" --out build/signoff/ffx_top
+    step top_eco_signoff signoff run signoff/ffx_top_eco.toml -j "$jobs" "${options[@]}" --out build/signoff/ffx_top_eco
+    signoff_top_1g1
+    wait "$checks_run"
+    levels="ffx_slice ffx_top ffx_slice_eco ffx_top_eco ffx_slice_1g1 ffx_top_1g1"
+fi
 
 # Verdicts
 passed=0
 failed=0
-for log in build/signoff_logs/*.log; do
+for log in "$logs"/*.log; do
     name=$(basename "$log" .log)
     verdict=FAIL
-    [ -f "build/signoff_logs/${name}.result" ] && read -r verdict < "build/signoff_logs/${name}.result"
+    [ -f "$logs/${name}.result" ] && read -r verdict < "$logs/${name}.result"
     echo "== ${name}"
     if [ "$verdict" = pass ]; then
         passed=$((passed + 1))
@@ -98,7 +151,7 @@ for log in build/signoff_logs/*.log; do
 done
 
 echo "signoff: ${passed} passed, ${failed} failed"
-for level in ffx_slice ffx_top ffx_slice_eco ffx_top_eco; do
+for level in $levels; do
     tail -1 "build/signoff/${level}/report.txt" 2>/dev/null || true
 done
 [ "$failed" -eq 0 ]

@@ -18,7 +18,13 @@ rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+# A build whose own extraction keeps the vias' resistance names its SPEF in
+# FLOW_RC_SPEF; the others extract here.
+if {[info exists ::env(FLOW_RC_SPEF)] && $::env(FLOW_RC_SPEF) ne ""} {
+    read_spef $::env(FLOW_RC_SPEF)
+} else {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+}
 file mkdir $::env(VIEW_OUT)
 write_timing_model -scene $corner -library_name ${design}_$corner $::env(VIEW_OUT)/${design}_$corner.lib
 

@@ -136,8 +136,8 @@ proc pipeline_core_chains {master slices chains_per_slice top_chains} {
 }
 
 # The flop cuts the chain next to the slice's pin, or, with no pin given,
-# next to the top's port. end is the far end of the wire, which sets the
-# flop's height.
+# next to the top's port, which keeps its own net. end is the far end of the
+# wire, which sets the flop's height.
 proc pipeline_flop {master pin end side index} {
     set block [ord::get_db_block]
     set port [$block findBTerm "scan_${side}\[$index\]"]
@@ -155,10 +155,12 @@ proc pipeline_flop {master pin end side index} {
         set outer $net
     } else {
         set net [$port getNet]
-        $port disconnect
-        $port connect $cut
-        set inner $net
-        set outer $cut
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $cut
+        }
+        set inner $cut
+        set outer $net
     }
     if {$side eq "in"} {
         [$flop findITerm D] connect $outer

@@ -9,13 +9,17 @@ if {$::env(FLOW_LEVEL) eq "top"} {
 read_db $build/6_final.odb
 
 # The mode's own file sets scan_enable, so the flow's free scan enable is
-# not used here.
+# not used here. A grade names its own mode file in VIEW_SDC.
+set sdc constraints/${design}_$mode.sdc
+if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
+    set sdc $::env(VIEW_SDC)
+}
 set ::clock_tree_built 1
 set ::sdc_reading 1
-read_sdc constraints/${design}_$mode.sdc
+read_sdc $sdc
 set ::sdc_reading 0
 if {[llength $::sdc_unmatched]} {
-    error "constraints/${design}_$mode.sdc: queries that match nothing: $::sdc_unmatched"
+    error "$sdc: queries that match nothing: $::sdc_unmatched"
 }
 set_propagated_clock [all_clocks]
 

@@ -36,6 +36,7 @@ class Module:
         self.ranges = {}
         self.instances = {}
         self.drivers = {}
+        self.aliases = {}
 
     def bits(self, name):
         if name not in self.ranges:
@@ -132,7 +133,21 @@ class Parser:
                     if token != "wire":
                         module.ports[name] = token
                 continue
-            if token in ("assign", "supply0", "supply1", "tri"):
+            # The netlist writer joins a port to a net of another name by an
+            # assign, which the tracer follows as a wire.
+            if token == "assign":
+                nets = self.expression(module)
+                self.take("=")
+                sources = self.expression(module)
+                self.take(";")
+                if len(nets) != len(sources):
+                    raise TraceError(f"{self.path}: assign of {len(sources)} bits to {len(nets)} in {module.name}")
+                for net, source in zip(nets, sources):
+                    if net in module.aliases:
+                        raise TraceError(f"{self.path}: {net} is assigned twice in {module.name}")
+                    module.aliases[net] = source
+                continue
+            if token in ("supply0", "supply1", "tri"):
                 raise TraceError(f"{self.path}: module {module.name} has a statement '{token}' the tracer does not read")
             name = self.take()
             if name == "#":
@@ -246,6 +261,9 @@ class Design:
                     if net in self.drivers or net in self.inputs:
                         raise TraceError(f"net {net} has more than one driver")
                     self.drivers[net] = (instance, name)
+        for net in module.aliases:
+            if net in self.drivers or net in self.inputs:
+                raise TraceError(f"net {net} has more than one driver")
 
     @property
     def pin_directions(self):
@@ -279,6 +297,9 @@ class Design:
             if net in seen:
                 raise TraceError(f"combinational loop at net {net}")
             seen.add(net)
+            if net in self.module.aliases:
+                net = self.module.aliases[net]
+                continue
             if net not in self.drivers:
                 raise TraceError(f"net {net} has no driver")
             instance, pin = self.drivers[net]
