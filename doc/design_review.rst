@@ -182,3 +182,125 @@ test, assertion or run that covers it. Runs are named by testbench
      - top ``slots`` at full rate, slice ``ignore_idle`` (runs of four idle
        closes between back-to-back 8-beat snippets, and idle closes queued
        ahead of closing sweeps), ``merge_deadline`` assertion
+
+1.1 GHz grade
+-------------
+
+The faster grade was planned after release 1.0, and its plan was reviewed
+in the same way. That review numbered its cases 11 to 15, after the plan's
+first ten, and they keep those numbers here as G11 to G15. The change that
+the grade then made to the microarchitecture (the reduction stage under
+``FFX_GRADE_1G1`` and the pipeline flops of the scan stitch) went to one
+reviewer who had no part in it, with the requirements and the change. The
+reviewer ran the released benches at 0.909 ns with the define, wrote a bench
+that compares the grade's reduction with the 1.0 GHz one cycle later, and
+ran the scan stitch on the grade's placed top. Their cases are C1 to C8.
+Runs are named as in the runs table (``r14``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G11
+     - At 833 ps every path loses 167 ps. The slice's multipliers and first
+       adder level (+64.8 and +66.0 ps at 1.0 GHz, already half SLVT) and
+       the merge (+5.1 ps at placement) cannot close by Vt alone.
+     - high
+     - The grade is 909 ps. One more reduction stage from the first
+       synthesis, and the merge budgeted explicitly (plan, "1.1 GHz
+       grade").
+     - r14: first placement at 909 ps, slice -1.5 ps (the merge) and top
+       +24.8 ps, within 5% of the period; worst paths by stage in the plan
+   * - G12
+     - A reduction stage changes the sweep too, since idle closes leave from
+       the stored sums and ride the reduction.
+     - medium
+     - The stage carries every token, idle closes included, so the sweep's
+       ride and wait rules stay as they are and results leave one cycle
+       later in the same order. The specification states the latencies.
+     - released slice and top benches at 0.909 ns with the define (12 of 12
+       each), ``merge_deadline`` and ``command_deadline`` assertions, the
+       reviewer's bench (C-rows)
+   * - G13
+     - The slice's scan output to the top's ``scan_out`` is wire-bound and
+       would read about -75 ps at 909 ps.
+     - high
+     - A pipeline flop beside the port on each core chain's way out, and,
+       from the grade's first placements, on its way in too (C4)
+     - r14: at the top's placement the slices' scan pins use at most 365
+       and 414 ps outside (budgets 400 and 450); flat timing at sign-off;
+       scan shift through every chain
+   * - G14
+     - Scaling the export's port delays with the period would take 91 and
+       83 ps from the outside.
+     - high
+     - Every port keeps the specification's delays.
+     - the grade's locked sign-off limits, flat timing at the ports
+   * - G15
+     - A pending row against a released configuration would pass the lock
+       check.
+     - medium
+     - The release bars allow nothing open.
+     - the grade's release run at ``--release`` on all six configurations
+       (not run yet)
+   * - C1
+     - The scan stitch's flop insertion stopped on the placed top, since a
+       buffer stands between each slice's ``scan_out`` pin and its port.
+     - high
+     - The chain is cut at the slice's pin and the flop drives the old net,
+       buffers and all.
+     - the grade's top flow through the scan stitch (r14), scan shift
+       through every chain
+   * - C2
+     - The new flops had no supply connection.
+     - medium
+     - The stitch connects the supplies of what it adds.
+     - the stitch stage's flow checks, LVS at sign-off
+   * - C3
+     - The flops are not held halfway. They are seeded in the column
+       channel above their port, and the timing-driven placer moves them.
+     - low
+     - The placer owns their final place, and flat timing judges it.
+     - r14 placement budgets (scan groups), flat timing at sign-off
+   * - C4
+     - The scan input leg has no flop. At the first placement the slices'
+       ``scan_in`` used 678 to 702 ps outside the slice, and a 750 ps
+       budget left the slice's own scan input paths with 2 ps.
+     - medium
+     - A pipeline flop on the way in as well, and a 450 ps budget
+     - r14 placement budgets, the slice's sign-off
+   * - C5
+     - The stage sits between the multipliers and the first adder level, so
+       the multipliers are not split and are now the slice's worst paths.
+     - low
+     - The plan says what was built. The multipliers close with margin.
+     - r14: ``lane_log`` to ``product_low`` at +56.3 ps in the slice's final
+       flow reports
+   * - C6
+     - The specification's grade section left out the scan input flop.
+     - low
+     - Both flops are listed.
+     - interface specification, "1.1 GHz grade"
+   * - C7
+     - The grade's design files named the 1.0 GHz SDC for the flow.
+     - low
+     - They name the grade's own.
+     - ``signoff run --only design`` on the grade
+   * - C8
+     - The reduction's header comment had grown past the team's length.
+     - low
+     - Shortened
+     - none
+
+The reviewer found no failing case in the reduction stage. Their bench ran
+three seeds of about 27,500 cycles each against the 1.0 GHz reduction one
+cycle later, including 20,000 cycles of unconstrained tokens and a reset
+in mid-sweep, and checked about 2,400 results a seed against S and N from
+L(c). It caught a 27-bit lane term, unheld byte sums and five token stages.
+The largest lane term, 65535 x 4084, fits in 28 bits. The reviewer did not
+run the sign-off command, flat timing, or the four-state runs on the grade.

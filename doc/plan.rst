@@ -1008,3 +1008,209 @@ slack kept at sign-off covered what the update took: setup slack at SS went
 from +72.8 to +57.9 ps in the slice and from +116.1 to +108.5 ps at the top
 (run r11).
 
+
+1.1 GHz grade
+-------------
+
+The grade runs the same function, ports, outlines, pins and floorplans at
+909 ps (1.1 GHz) at SS, with the same uncertainties and derates, and is built
+from the RTL on the updated kit, so synthesis never sees a banned cell and
+every extraction has the update's 12% more wire capacitance. Its
+configurations are ``ffx_slice_1g1`` and ``ffx_top_1g1``. Its design files
+set the define ``FFX_GRADE_1G1``, and without it the RTL gives the 1.0 GHz
+netlists byte for byte. The build rules are in ``grade.mk``, the grade's
+layout settings in ``flow/slice/settings_1g1.tcl`` and
+``flow/top/settings_1g1.tcl`` over the released ones, and its constraints in
+``constraints/*_1g1_*``, which set the period and source the released
+common files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz
+     - 1.1 GHz grade
+   * - ``clk`` at SS
+     - 1.000 ns
+     - 0.909 ns
+   * - Port delays
+     - the specification's
+     - the same (450 and 400 ps at the channels, 500 and 550 ps at the
+       export, 4.5 ns at the ring)
+   * - IR-drop share, slice and top
+     - 1.0% and 1.5%
+     - 0.8% and 1.7%
+   * - Memory power (register file, flow-table way, export queue)
+     - 1.5, 2.0 and 3.0 mW
+     - 1.65, 2.2 and 3.3 mW
+   * - Kit
+     - as installed (the ECO moves it to the update)
+     - updated
+
+The port delays do not shrink with the clock, so the export keeps 329 ps
+from its flops to the east pins and 379 ps from ``ex_tready`` to its flop,
+after uncertainty. Scan shift stays at 10 ns.
+
+Reduction and merge
+~~~~~~~~~~~~~~~~~~~
+
+At 1.0 GHz the reduction's products and first adder level closed with about
+65 ps, so they would have missed 909 ps by about 26 ps with their cells
+already half SLVT. The grade puts a stage between them. Each lane's two
+half products are joined into one 28-bit lane term, and the first level
+then adds two lane terms instead of four half products. The largest lane
+term is 65535 x 4084, which fits. Every token rides the stage, idle closes
+included, so the sweep's ride and wait rules are unchanged and each result
+leaves one cycle later in the same order. The merge's deadline of S + 7
+cycles is untouched, because the stage is after the histogram write.
+
+The merge keeps its single cycle from the register file's read through the
+add to ``merged``. Its budget in the final grade slice (SS, sign-off's
+extraction with via resistance, run r14) is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the merge path
+     - ps
+   * - Register file clock to read data, typical view derated 10%
+     - 240
+   * - Half select (AO32)
+     - 64
+   * - 16-bit add, a ripple of seven FA cells
+     - 233
+   * - Saturation and the first-snippet mux
+     - 211
+   * - Setup and uncertainty
+     - 53
+   * - Capture clock later than the register file's
+     - -106
+   * - Slack
+     - +77
+
+The add and the saturation take 444 ps of a 909 ps cycle, so a registered
+read was not needed. Had it been, the read-add-write hazard would still be
+clear, since a sweep reads and writes all 16 words of a slot and the next
+sweep of the same slot reads a word at the earliest 16 cycles after this one
+wrote it.
+
+First placement
+~~~~~~~~~~~~~~~
+
+The first synthesis at 909 ps gave 39,646 slice cells (10,617 registers,
+533 more than at 1.0 GHz for the new stage) and 30,760 top cells. The first
+placements (run r14, SS, ideal clocks, ``scan_en`` at 0) were within 5% of
+the period at both levels before the full pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Worst path
+     - Placed slack (ps)
+   * - Slice, merge
+     - ``u_sweep.merge_group`` to ``u_sweep.merged``
+     - -1.5
+   * - Slice, products
+     - ``u_reduce.lane_log`` to ``product_low``
+     - +12.9
+   * - Slice, third adder level
+     - ``u_reduce.sum_level2`` to ``sum_level3``
+     - +14.6
+   * - Slice, new lane-term stage
+     - ``u_reduce.product_low`` to ``lane_term``
+     - +16.2
+   * - Slice, second adder level
+     - ``u_reduce.sum_level1`` to ``sum_level2``
+     - +26.1
+   * - Top, worst
+     - ``u_ring.config_hold`` paths and the channel inputs
+     - +24.8
+
+After the clock tree the merge gains about 100 ps from the register files'
+early clock, and the products are the slice's worst paths.
+
+Scan ports
+~~~~~~~~~~
+
+Every core chain, the slices' sixteen and the top's four, gets a pipeline
+scan flop beside its port on the way in and another on the way out. The
+scan ports are on the south edge, and the chains end at the slices' north
+pins or in the strip, so at 909 ps the wire with the specification's 400 ps
+outside does not fit a cycle. At the first top placement the slices' scan
+inputs used 678 to 702 ps outside the slice, and the placer pulled the last
+flop of a top chain, with its clock gate, from the strip to the south edge,
+which delayed that channel entry's clock and cost 24 ps of setup at its
+inputs. The stitch seeds each flop in the column channel above its port,
+halfway up to the chain's end, and the timing-driven placer moves it from
+there. Each chain is two flops longer. Both flops invert, so a chain keeps
+its polarity.
+
+Partition budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's budgets come from the grade's top placements
+(``reports/3_place_budgets.rpt``), as the worst slice plus 20 ps, rounded up
+to 50 ps. The scan groups are taken from the placements with the pipeline
+flops. One placement is left out: its flow constraints still bounded
+``scan_en``'s paths into the ring domain by a core cycle, which put 59 ns of
+negative slack into the repair and pulled the results paths of ``u_slice3``
+to 679 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Side
+     - Used by the top (ps)
+     - Budget (ps)
+     - Left to the slice (ps)
+   * - Snippet beats
+     - in
+     - 423 to 454
+     - 500
+     - 379
+   * - Snippet ready
+     - out
+     - 544 to 595
+     - 650
+     - 229
+   * - Commands
+     - in
+     - 428 to 460
+     - 500
+     - 379
+   * - Command ready
+     - out
+     - 592 to 615
+     - 650
+     - 229
+   * - Result ready
+     - in
+     - 393 to 422
+     - 450
+     - 429
+   * - Results
+     - out
+     - 517 to 556
+     - 600
+     - 279
+   * - Scan in
+     - in
+     - 382 to 414
+     - 450
+     - 429
+   * - Scan out
+     - out
+     - 357 to 365
+     - 400
+     - 479
+
+Power and size
+~~~~~~~~~~~~~~
+
+The IR-drop limit is split 0.8% in the slice and 1.7% in the top, since the
+0.57% and 1.35% measured at 1.0 GHz scale to about 0.63% and 1.49% with the
+clock. The grade's slice measures 0.62% at sign-off (run r14). The slice
+synthesizes to 39,742 cells and places to 49,667 with 7.8% SLVT, and its
+utilization is 56.5% of the released outline.
