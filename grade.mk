@@ -131,13 +131,13 @@ $(G1_SLICE_VIEWS)/$(SLICE).gds: $(G1_SLICE_BUILD)/6_final.gds
 synth-top-$(G1): $(G1_TOP_BUILD)/1_synth.v
 
 $(G1_TOP_BUILD)/1_synth.inputs: $(G1_KIT) FORCE
-	$(call content_stamp,$@,$(G1_TOP_RTL) $(G1_TOP_CONSTRAINTS) tools/synth/common.tcl tools/synth/ffx_top.tcl tools/flow.mk $(G1_KIT))
+	$(call content_stamp,$@,$(G1_TOP_RTL) $(G1_TOP_CONSTRAINTS) tools/synth/common.tcl tools/synth/ffx_top_1g1.tcl tools/flow.mk $(G1_KIT))
 
 $(G1_TOP_BUILD)/1_synth.v: PLATFORM_DIR := $(abspath $(KIT_PLATFORM))
 $(G1_TOP_BUILD)/1_synth.v: $(G1_TOP_BUILD)/1_synth.inputs
 	@mkdir -p $(G1_TOP_BUILD)/logs $(G1_TOP_BUILD)/reports
 	rm -rf $(G1_TOP_BUILD)/synth
-	$(call synthesize,tools/synth/ffx_top.tcl,$(G1_TOP_BUILD)/synth,ffx_top.v,$(TOP_MACROS),$(G1_TOP_SDC),$(G1_TOP_RTL),$(G1_TOP_BUILD)/logs/1_synth.log)
+	$(call synthesize,tools/synth/ffx_top_1g1.tcl,$(G1_TOP_BUILD)/synth,ffx_top.v,$(TOP_MACROS),$(G1_TOP_SDC),$(G1_TOP_RTL),$(G1_TOP_BUILD)/logs/1_synth.log)
 	cp $(G1_TOP_BUILD)/synth/ffx_top.v $@
 	cp $(G1_TOP_BUILD)/synth/cells.rpt $(G1_TOP_BUILD)/reports/1_synth_cells.rpt
 	cp $(G1_TOP_BUILD)/synth/paths.rpt $(G1_TOP_BUILD)/reports/1_synth_paths.rpt

@@ -231,9 +231,9 @@ Runs are named as in the runs table (``r14``).
        would read about -75 ps at 909 ps.
      - high
      - A pipeline flop beside the port on each core chain's way out, and,
-       from the grade's first placements, on its way in too (C4)
-     - r14: at the top's placement the slices' scan pins use at most 365
-       and 414 ps outside (budgets 400 and 450); flat timing at sign-off;
+       from the grade's first placements, a flop on its way in too (C4)
+     - r14: at the top's placements the slices' scan pins use at most 365
+       and 446 ps outside (budgets 450 and 500); flat timing at sign-off;
        scan shift through every chain
    * - G14
      - Scaling the export's port delays with the period would take 91 and
@@ -272,8 +272,11 @@ Runs are named as in the runs table (``r14``).
        ``scan_in`` used 678 to 702 ps outside the slice, and a 750 ps
        budget left the slice's own scan input paths with 2 ps.
      - medium
-     - A pipeline flop on the way in as well, and a 450 ps budget
-     - r14 placement budgets, the slice's sign-off
+     - A flop on the way in as well, and a 500 ps budget. For the slices'
+       chains it is a plain flop of the top's RTL under the grade's define,
+       since sign-off compares a block's inputs with the RTL (r14).
+     - r14 placement budgets, the slice's sign-off, the top's equivalence
+       checks
    * - C5
      - The stage sits between the multipliers and the first adder level, so
        the multipliers are not split and are now the slice's worst paths.

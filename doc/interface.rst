@@ -552,11 +552,15 @@ changes the following.
    * - Export record of a closed flow
      - as the slice result gives
      - one cycle later
-   * - Flops between a core chain (0 to 19) and its ``scan_in`` and
+   * - Flops between a slice's chain (0 to 15) and its ``scan_in`` and
        ``scan_out`` ports
      - 0
-     - 2 (a pipeline flop in the top at each end, each inverting like
-       every chain flop)
+     - 2 (a plain flop of the top on the way in, ``slice_scan_in``, which
+       does not invert, and a pipeline scan flop on the way out, which
+       inverts like every chain flop)
+   * - Flops between a top chain (16 to 19) and its ports
+     - 0
+     - 2 (a pipeline scan flop at each end, each inverting)
 
 The merge, its deadline of S + 7 cycles after a snippet's last beat, the
 acceptance rules, the result order and the throughput of one beat per cycle

@@ -1133,29 +1133,50 @@ early clock, and the products are the slice's worst paths.
 Scan ports
 ~~~~~~~~~~
 
-Every core chain, the slices' sixteen and the top's four, gets a pipeline
-scan flop beside its port on the way in and another on the way out. The
-scan ports are on the south edge, and the chains end at the slices' north
-pins or in the strip, so at 909 ps the wire with the specification's 400 ps
-outside does not fit a cycle. At the first top placement the slices' scan
-inputs used 678 to 702 ps outside the slice, and the placer pulled the last
-flop of a top chain, with its clock gate, from the strip to the south edge,
-which delayed that channel entry's clock and cost 24 ps of setup at its
-inputs. The stitch seeds each flop in the column channel above its port,
+The scan ports are on the south edge, and the chains end at the slices'
+north pins or in the strip, so at 909 ps the wire with the specification's
+400 ps outside does not fit a cycle. At the first top placement the slices'
+scan inputs used 678 to 702 ps outside the slice, and the placer pulled the
+last flop of a top chain, with its clock gate, from the strip to the south
+edge, which delayed that channel entry's clock and cost 24 ps of setup at
+its inputs. Every chain therefore has a flop beside its port at each end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Way in
+     - Way out
+   * - Slices' (0 to 15)
+     - ``slice_scan_in``, a plain flop of the top's RTL under the grade's
+       define
+     - a pipeline scan flop of the scan stitch
+   * - Top's own (16 to 19)
+     - a pipeline scan flop of the scan stitch
+     - a pipeline scan flop of the scan stitch
+
+The way into a slice is a flop of the RTL because sign-off compares every
+input of a hardened block with the RTL in functional mode, and a flop that
+only the layout had would make the slices' ``scan_in`` pins differ (run
+r14). It stays plain, outside every chain, and passes the chain in both
+modes. The stitch's flops are scan flops whose D and SI both take the
+chain. The stitch seeds each of them in the column channel above its port,
 halfway up to the chain's end, and the timing-driven placer moves it from
-there. Each chain is two flops longer. Both flops invert, so a chain keeps
-its polarity.
+there. Each chain is two flops longer. A slice's chain gains one inversion,
+and a top chain none.
 
 Partition budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice's budgets come from the grade's top placements
-(``reports/3_place_budgets.rpt``), as the worst slice plus 20 ps, rounded up
-to 50 ps. The scan groups are taken from the placements with the pipeline
-flops. One placement is left out: its flow constraints still bounded
-``scan_en``'s paths into the ring domain by a core cycle, which put 59 ns of
-negative slack into the repair and pulled the results paths of ``u_slice3``
-to 679 ps.
+(``reports/3_place_budgets.rpt``), as the worst slice plus 50 ps, rounded up
+to 50 ps. A group moved by up to 60 ps from one placement to the next, as
+the slice's views and the top's scan stitch changed, and a margin of 20 ps
+was overrun twice. The scan inputs are taken from the placements with a
+flop on their way in. One placement is left out: its flow constraints still
+bounded ``scan_en``'s paths into the ring domain by a core cycle, which put
+59 ns of negative slack into the repair and pulled the results paths of
+``u_slice3`` to 679 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1167,44 +1188,47 @@ to 679 ps.
      - Left to the slice (ps)
    * - Snippet beats
      - in
-     - 423 to 454
-     - 500
-     - 379
+     - 423 to 489
+     - 550
+     - 329
    * - Snippet ready
      - out
-     - 544 to 595
-     - 650
-     - 229
+     - 523 to 608
+     - 700
+     - 179
    * - Commands
      - in
-     - 428 to 460
-     - 500
-     - 379
+     - 428 to 498
+     - 550
+     - 329
    * - Command ready
      - out
-     - 592 to 615
-     - 650
-     - 229
+     - 566 to 615
+     - 700
+     - 179
    * - Result ready
      - in
-     - 393 to 422
-     - 450
-     - 429
+     - 393 to 439
+     - 500
+     - 379
    * - Results
      - out
      - 517 to 556
-     - 600
-     - 279
+     - 650
+     - 229
    * - Scan in
      - in
-     - 382 to 414
-     - 450
-     - 429
+     - 382 to 446
+     - 500
+     - 379
    * - Scan out
      - out
-     - 357 to 365
-     - 400
-     - 479
+     - 252 to 365
+     - 450
+     - 429
+
+Every port meets a flop next to its pin inside the slice, so the 179 ps left
+at the ready outputs covers a clock to output and a short wire.
 
 Power and size
 ~~~~~~~~~~~~~~

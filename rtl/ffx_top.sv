@@ -267,6 +267,18 @@ module ffx_top (
   logic [3:0][35:0] res_sum;
   logic [3:0][23:0] res_bytes;
 
+`ifdef FFX_GRADE_1G1
+  // Slice scan inputs
+  // The 1.1 GHz grade takes each slice chain's scan input through a flop,
+  // since the wire from the south edge's port to a slice's pin does not fit
+  // a cycle of 909 ps. It is a plain flop outside every chain.
+  logic [15:0] slice_scan_in;
+
+  always_ff @(posedge clk) begin
+    slice_scan_in <= scan_in[15:0];
+  end
+`endif
+
   ffx_slice u_slice0 (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -289,7 +301,11 @@ module ffx_top (
     .res_sum    (res_sum[0]),
     .res_bytes  (res_bytes[0]),
     .scan_en    (scan_en),
+`ifdef FFX_GRADE_1G1
+    .scan_in    (slice_scan_in[3:0]),
+`else
     .scan_in    (scan_in[3:0]),
+`endif
     .scan_out   (scan_out[3:0])
   );
 
@@ -315,7 +331,11 @@ module ffx_top (
     .res_sum    (res_sum[1]),
     .res_bytes  (res_bytes[1]),
     .scan_en    (scan_en),
+`ifdef FFX_GRADE_1G1
+    .scan_in    (slice_scan_in[7:4]),
+`else
     .scan_in    (scan_in[7:4]),
+`endif
     .scan_out   (scan_out[7:4])
   );
 
@@ -341,7 +361,11 @@ module ffx_top (
     .res_sum    (res_sum[2]),
     .res_bytes  (res_bytes[2]),
     .scan_en    (scan_en),
+`ifdef FFX_GRADE_1G1
+    .scan_in    (slice_scan_in[11:8]),
+`else
     .scan_in    (scan_in[11:8]),
+`endif
     .scan_out   (scan_out[11:8])
   );
 
@@ -367,7 +391,11 @@ module ffx_top (
     .res_sum    (res_sum[3]),
     .res_bytes  (res_bytes[3]),
     .scan_en    (scan_en),
+`ifdef FFX_GRADE_1G1
+    .scan_in    (slice_scan_in[15:12]),
+`else
     .scan_in    (scan_in[15:12]),
+`endif
     .scan_out   (scan_out[15:12])
   );
 

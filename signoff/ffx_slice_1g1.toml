@@ -8,43 +8,42 @@ def = "build/ffx_slice_1g1/6_final.def"
 gds = "build/ffx_slice_1g1/6_final.gds"
 
 # Partition budgets: the time outside the slice at each group of pins, the
-# worst slice at the grade's first top placements plus 20 ps, rounded up to
-# 50 ps
+# worst slice at the grade's top placements plus 50 ps, rounded up to 50 ps
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "sn_tready"
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "sn_*"
-input_ns = [0.0, 0.50]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "cmd_ready"
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "cmd_*"
-input_ns = [0.0, 0.50]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "res_ready"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = "res_*"
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "*"

@@ -8,8 +8,8 @@ source $flow_dir/common/checks.tcl
 load_stage 3_1_global_place
 
 stitch_top $core_chains $ring_chain $scan_band
-# A grade whose settings name a pipeline cell gives every core chain a
-# pipeline flop on its way from the top's port and one on its way back.
+# A grade whose settings name a pipeline cell gives the core chains
+# pipeline flops beside their ports.
 if {[info exists scan_pipeline]} {
     pipeline_core_chains $scan_pipeline {u_slice0 u_slice1 u_slice2 u_slice3} 4 $core_chains
 }

@@ -88,12 +88,14 @@ proc stitch_top {core_chains ring_chain band} {
     stitch_columns $ring_flops [list $ring_chain] $band
 }
 
-# A pipeline flop on each core chain's way from its top port and one on its
-# way back. The scan ports sit on the south edge, and the chains end at the
-# slices' north pins or in the north strip, which is too far for one cycle
-# at the grade's period with the 400 ps outside the port. Each flop is placed
-# above its port, halfway up to the chain's end, in the column channel that
-# the wires run down, to split the wire. It is a scan flop whose D and SI
+# Pipeline flops between the south edge's scan ports and the chains' ends at
+# the slices' north pins and in the strip, which are too far apart for one
+# cycle at the grade's period with the 400 ps outside the port. Each slice
+# chain gets one on its way out (its way in has a flop in the RTL, since the
+# slice's input pin is compared with the RTL), and each of the top's own
+# chains one at each end. Each flop is placed above its port, halfway up to
+# the chain's end, in the column channel that the wires run down, and the
+# timing-driven placer moves it from there. It is a scan flop whose D and SI
 # both take the chain, so it passes it in either mode, and, like every flop
 # of the chains, it inverts.
 proc pipeline_core_chains {master slices chains_per_slice top_chains} {
@@ -106,10 +108,8 @@ proc pipeline_core_chains {master slices chains_per_slice top_chains} {
     foreach slice $slices {
         set inst [$block findInst $slice]
         for {set chain 0} {$chain < $chains_per_slice} {incr chain} {
-            foreach side {in out} {
-                set pin [$inst findITerm "scan_${side}\[$chain\]"]
-                pipeline_flop $flop_master $pin $pin $side $index
-            }
+            set pin [$inst findITerm "scan_out\[$chain\]"]
+            pipeline_flop $flop_master $pin $pin out $index
             incr index
         }
     }
