@@ -102,11 +102,16 @@ check-xcheck-1g1-broken:
 G1_NETLISTS := --netlist slice_1g1=$(G1_SLICE_BUILD)/6_final.v --netlist top_1g1=$(G1_TOP_BUILD)/6_final.v \
 	--netlist top_1g1_slices=$(G1_SLICE_VIEWS)/$(SLICE).v
 
+# The grade keeps the released floorplans, so every macro and slice stands
+# where the released layouts have it.
+G1_LAYOUTS := --layout slice=$(SLICE_BUILD)/6_final.def,$(G1_SLICE_DEF) --layout top=$(TOP_BUILD)/6_final.def,$(G1_TOP_DEF)
+
 check-banned-1g1:
-	$(ECO_CHECK) $(G1_NETLISTS)
+	$(ECO_CHECK) $(G1_NETLISTS) $(G1_LAYOUTS)
 
 # The signed 1.0 netlists hold banned cells, and so does a copy of the
-# grade's top with one inverter swapped for a banned one.
+# grade's top with one inverter swapped for a banned one. A copy of the
+# grade's top with one memory moved by a site must fail the place check.
 check-banned-1g1-broken:
 	@mkdir -p $(G1_BROKEN)
 	if $(ECO_CHECK) --netlist signed_slice=$(SLICE_BUILD)/6_final.v --netlist signed_top=$(TOP_BUILD)/6_final.v \
@@ -120,6 +125,13 @@ check-banned-1g1-broken:
 	grep -E '^check_eco: FAIL one_banned: 1 of [0-9]+ instances are banned cells \(INVxp67_ASAP7_75t_L 1\)' \
 	  $(G1_BROKEN)/one_banned.log
 	rm -f $(G1_BROKEN)/one_banned.v
+	perl -pe 's/(fakeram_256x64 \+ FIXED \( )(\d+)/$$1.($$2 + 54)/e if !$$moved && /fakeram_256x64 \+ FIXED/ && ++$$moved' \
+	  $(G1_TOP_DEF) > $(G1_BROKEN)/moved_memory.def
+	! cmp -s $(G1_TOP_DEF) $(G1_BROKEN)/moved_memory.def
+	if $(ECO_CHECK) --layout top=$(TOP_BUILD)/6_final.def,$(G1_BROKEN)/moved_memory.def \
+	  > $(G1_BROKEN)/moved_memory.log 2>&1; then echo "check_eco passed a moved memory in the grade"; exit 1; fi
+	grep -E '^check_eco: FAIL top: 1 of [0-9]+ blocks differ' $(G1_BROKEN)/moved_memory.log
+	rm -f $(G1_BROKEN)/moved_memory.def
 
 # The views check must fail on the grade top's Liberty view cut short. The
 # copy links the other views, since the top's SPEF is large.

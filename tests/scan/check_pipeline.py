@@ -7,7 +7,9 @@ import os
 import sys
 
 SLICES = 4
-PIPELINE = "scan_pipe*"
+# The scan stitch's pipeline flops, and the top's RTL flops in front of the
+# slices' scan inputs
+PIPELINE = ("scan_pipe*", "\\slice_scan_in[[]*")
 
 
 def read_chains(folder):
@@ -61,7 +63,7 @@ def main():
                 problems.append(f"{instances[0]} chain {chain % per_slice} is also chain {seen[instances[0], chain % per_slice]}")
             else:
                 seen[instances[0], chain % per_slice] = chain
-        strangers = [flop for flop in own if not fnmatch.fnmatchcase(flop, PIPELINE)]
+        strangers = [flop for flop in own if not any(fnmatch.fnmatchcase(flop, pattern) for pattern in PIPELINE)]
         if strangers:
             problems.append(f"top flops that are not pipeline flops: {', '.join(strangers[:3])}")
         if flops and not own:

@@ -385,6 +385,16 @@ def trace_level(design, chain_count, block_chains):
                     chain.invert ^= 1
                     clocks.add(flop_clock(instance))
                     net = design.pin_net(instance, "SI")
+                elif kind == "flop" and pin == "QN":
+                    # A plain flop on the chain's wire, such as the 1.1 GHz
+                    # grade's slice_scan_in, is a stage in both modes.
+                    if instance.name in used:
+                        raise TraceError(f"flop {instance.name} is reached a second time (from chain {used[instance.name]})")
+                    used[instance.name] = index
+                    reversed_flops.append(instance.name)
+                    chain.invert ^= 1
+                    clocks.add(flop_clock(instance))
+                    net = design.pin_net(instance, "D")
                 elif instance.name in block_chains and pin.startswith("scan_out["):
                     inner = block_chains[instance.name][int(pin[9:-1])]
                     if inner.error:
