@@ -562,6 +562,105 @@ XNOR2x2, MAJIxp5 as MAJx2 and INVx1, AOI322xp5 as AO32x1 and AOI21x1).
 ``scripts/eco_cell_map.py`` compares every rebuild with its banned cell on
 all input values before the ECO runs.
 
+1.1 GHz grade
+-------------
+
+The grade (``ffx_slice_1g1`` and ``ffx_top_1g1``) runs ``clk`` at 0.909 ns
+with the same ports, pins, outlines, macro places, external delays,
+uncertainties and derates as release 1.0, on the updated kit. It is a
+build of its own from the RTL with the define ``FFX_GRADE_1G1``, not an
+ECO, and the interface specification ("1.1 GHz grade") lists what it
+changes: one more cycle to every slice result and export record, and two
+more flops on every core chain between its ports.
+
+``make views`` writes its two sets to ``build/views/ffx_slice_1g1`` and
+``build/views/ffx_top_1g1`` (``make views-1g1`` for those alone), with the
+same files as the others. The SDC files are the grade's, func at 0.909 ns
+and shift at 10 ns. The Liberty views of both levels are timed on the open
+tool's extraction with the vias' resistance, as the hand-off SPEF is, so
+the grade's top was built and signed on slice views that time what
+sign-off times.
+
+The grade's chains, from the final netlists (run r14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+     - Data
+   * - 0 to 15 (four per slice)
+     - 2,655, 2,656, 2,656 and 2,656: the slice's 2,653 or 2,654 and two
+       of the top
+     - the first of each slice passes true, the others invert
+   * - 16 to 19
+     - 2,934: the top's 2,932 and two pipeline flops
+     - true
+   * - 20
+     - 282
+     - true
+
+The slice's budgets in the grade are below. Each is the worst slice at the
+grade's top placements plus 50 ps, rounded up to 50 ps (plan, "Partition
+budgets of the grade"), and flat timing on the final grade top (func, SS,
+hand-off SPEF, run r14) measured what the top uses.
+
+.. list-table:: The grade's slice port budgets and flat timing at the final top (ps)
+   :header-rows: 1
+
+   * - Group
+     - Side
+     - Budget
+     - Used, worst copy
+     - Margin
+   * - Beats in
+     - in
+     - 550
+     - 426.8 (``u_slice2``)
+     - 123.2
+   * - Beats ready
+     - out
+     - 700
+     - 496.0 (``u_slice3``)
+     - 204.0
+   * - Commands in
+     - in
+     - 550
+     - 460.6 (``u_slice2``)
+     - 89.4
+   * - Command ready
+     - out
+     - 700
+     - 546.1 (``u_slice3``)
+     - 153.9
+   * - Result ready
+     - in
+     - 500
+     - 375.8 (``u_slice2``)
+     - 124.2
+   * - Results out
+     - out
+     - 650
+     - 519.5 (``u_slice2``)
+     - 130.5
+   * - Scan in
+     - in
+     - 500
+     - 455.8 (``u_slice1``)
+     - 44.2
+   * - Scan out
+     - out
+     - 450
+     - 291.5 (``u_slice1``)
+     - 158.5
+
+Unlike release 1.0, every group is within its budget in the final top, the
+scan pins included. The top's own port delays are the specification's, and
+the export keeps 329 ps from its flops to the east pins and 379 ps from
+``ex_tready`` to its flop. Flat timing finds 137 drivers without
+parasitics, all with no wire (54 unconnected outputs and 83 on nets without
+loads, most of them full adders' unused ``CON``).
+
 Status
 ------
 
@@ -577,6 +676,14 @@ timing across the hierarchy on the hand-off SPEF keeps +45.6 ps of setup
 and +6.1 ps of hold in the frozen build, and +16.3 ps and +7.9 ps after the
 ECO.
 
+The 1.1 GHz grade (run record "r14: the 1.1 GHz grade") signs off both
+levels at 909 ps at the sign-off command's default bars, on the same
+outlines, pins and macro places: +63.2 ps of setup at SS and +6.3 ps of
+hold at FF in the slice, +45.2 ps and +8.2 ps in the top, with IR drop of
+0.62% and 1.49%. Flat timing across the hierarchy keeps +44.1 ps of setup
+and +6.3 ps of hold. Its release run, at the release bars from a clean
+checkout, has not run yet.
+
 After the kit update the views to use are the ``_eco`` sets in
-``build/views``. Figures through the register files and SRAMs rest on their
+``build/views``, and the ``_1g1`` sets for the 1.1 GHz grade. Figures through the register files and SRAMs rest on their
 typical-only views and are estimates.

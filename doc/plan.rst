@@ -1235,6 +1235,30 @@ Power and size
 
 The IR-drop limit is split 0.8% in the slice and 1.7% in the top, since the
 0.57% and 1.35% measured at 1.0 GHz scale to about 0.63% and 1.49% with the
-clock. The grade's slice measures 0.62% at sign-off (run r14). The slice
-synthesizes to 39,742 cells and places to 49,667 with 7.8% SLVT, and its
-utilization is 56.5% of the released outline.
+clock. The grade measures 0.62% in the slice and 1.49% in the top at
+sign-off (run r14), and 77.5 mW in a slice and 357.0 mW in the top with its
+four slices on the workload at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - SLVT
+     - Final utilization
+   * - ``ffx_slice_1g1``
+     - 39,527
+     - 49,242
+     - 7.8%
+     - 56.2% of the released outline
+   * - ``ffx_top_1g1``
+     - 30,889
+     - 48,731
+     - 3.2%
+     - the released outline
+
+Across all levels the grade has 188,966 synthesized cells, against 189,965
+in the released build, since the updated kit's cells are larger but fewer.
+The final flow slack was +53.9 ps in the slice and +45.2 ps in the top at
+SS, and sign-off read +63.2 and +45.2 ps.

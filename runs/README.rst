@@ -207,3 +207,25 @@ register files' typical-only timing view are estimates.
      - 35,099 (synthesis in the update's cells), 55,398 placed
      - 268.2 x 429.0 die
      - ``r13_release.rst``
+   * - r14
+     - ``ffx_slice_1g1``, 1.1 GHz grade
+     - GDS, full sign-off at 909 ps (PASS)
+     - +0.063
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 39,527 (synthesis), 49,242 placed
+     - 127.0 x 152.0 die, 56.2%
+     - ``r14_grade_1g1.rst``
+   * - r14
+     - ``ffx_top_1g1``, 1.1 GHz grade
+     - GDS, full sign-off at 909 ps (PASS)
+     - +0.045
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 30,889 (synthesis), 48,731 placed
+     - 268.2 x 429.0 die
+     - ``r14_grade_1g1.rst``

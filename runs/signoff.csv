@@ -13,6 +13,20 @@ ffx_slice,setup_slack_ns,0.072832
 ffx_slice,synth_cells,39569
 ffx_slice,timed_endpoints,41904
 ffx_slice,wire_length_um,299727
+ffx_slice_1g1,bench_beats_per_kcycle,1000
+ffx_slice_1g1,cell_area_um2,8182.25
+ffx_slice_1g1,core_area_um2,18708.5
+ffx_slice_1g1,die_area_um2,19306.5
+ffx_slice_1g1,excepted_endpoints,8
+ffx_slice_1g1,exceptions,3
+ffx_slice_1g1,hold_slack_ns,0.006337
+ffx_slice_1g1,max_delays_ns,10.909
+ffx_slice_1g1,period_ns,0.909
+ffx_slice_1g1,power_mw,77.545
+ffx_slice_1g1,setup_slack_ns,0.063175
+ffx_slice_1g1,synth_cells,39527
+ffx_slice_1g1,timed_endpoints,44036
+ffx_slice_1g1,wire_length_um,316405
 ffx_slice_eco,bench_beats_per_kcycle,1000
 ffx_slice_eco,cell_area_um2,8325.89
 ffx_slice_eco,core_area_um2,18708.5
@@ -41,6 +55,20 @@ ffx_top,setup_slack_ns,0.116065
 ffx_top,synth_cells,31720
 ffx_top,timed_endpoints,51716
 ffx_top,wire_length_um,427273
+ffx_top_1g1,bench_beats_per_kcycle,1000
+ffx_top_1g1,cell_area_um2,8062.17
+ffx_top_1g1,core_area_um2,113549
+ffx_top_1g1,die_area_um2,115050
+ffx_top_1g1,excepted_endpoints,828
+ffx_top_1g1,exceptions,7
+ffx_top_1g1,hold_slack_ns,0.008248
+ffx_top_1g1,max_delays_ns,0.909
+ffx_top_1g1,period_ns,0.909
+ffx_top_1g1,power_mw,356.996
+ffx_top_1g1,setup_slack_ns,0.045237
+ffx_top_1g1,synth_cells,30889
+ffx_top_1g1,timed_endpoints,51844
+ffx_top_1g1,wire_length_um,448917
 ffx_top_eco,bench_beats_per_kcycle,1000
 ffx_top_eco,cell_area_um2,8730.24
 ffx_top_eco,core_area_um2,113549
