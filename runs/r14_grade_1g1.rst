@@ -196,6 +196,11 @@ the grade and its views came out the same, with the same exception for its
 and the grade rebuilds from committed files. An earlier clone at 1aa788d
 had shown the same for 77 files of the released levels.
 
+The grade's own checks (``checks_1g1.mk``, 18 targets with their broken
+inputs) all passed on these builds at commit cb0e799, and CI passed in a
+fresh clone with an empty home folder at the same commit, 20 steps in 14.7
+minutes (``runs/excerpts/r14_signoff.txt``).
+
 Not run
 -------
 
