@@ -305,5 +305,8 @@ three seeds of about 27,500 cycles each against the 1.0 GHz reduction one
 cycle later, including 20,000 cycles of unconstrained tokens and a reset
 in mid-sweep, and checked about 2,400 results a seed against S and N from
 L(c). It caught a 27-bit lane term, unheld byte sums and five token stages.
-The largest lane term, 65535 x 4084, fits in 28 bits. The reviewer did not
-run the sign-off command, flat timing, or the four-state runs on the grade.
+The largest lane term, 65535 x 4084, fits in 28 bits. That bench and the
+reviewer's assertions are not part of the repository, so the released
+benches and the sign-off runs of r14 are what the project reruns. The
+reviewer did not run the sign-off command, flat timing, or the four-state
+runs on the grade.
