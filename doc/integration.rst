@@ -677,11 +677,11 @@ and +6.1 ps of hold in the frozen build, and +16.3 ps and +7.9 ps after the
 ECO.
 
 The 1.1 GHz grade (run record "r14: the 1.1 GHz grade") signs off both
-levels at 909 ps at the sign-off command's default bars, on the same
+levels at 909 ps at the sign-off command's default and release bars, on the same
 outlines, pins and macro places: +63.2 ps of setup at SS and +6.3 ps of
 hold at FF in the slice, +45.2 ps and +8.2 ps in the top, with IR drop of
 0.62% and 1.49%. Flat timing across the hierarchy keeps +44.1 ps of setup
-and +6.3 ps of hold. Its release run, at the release bars from a clean
+and +6.3 ps of hold. Its release run, ``make signoff`` from a clean
 checkout, has not run yet.
 
 After the kit update the views to use are the ``_eco`` sets in

@@ -201,10 +201,18 @@ inputs) all passed on these builds at commit cb0e799, and CI passed in a
 fresh clone with an empty home folder at the same commit, 20 steps in 14.7
 minutes (``runs/excerpts/r14_signoff.txt``).
 
+At the release bars
+-------------------
+
+On the same databases, the sign-off command then ran at its release bars
+(``--release``, twelve jobs), slice first: ``ffx_slice_1g1`` SIGNOFF PASS
+with 29 checks in 15 minutes, and ``ffx_top_1g1`` SIGNOFF PASS with 30
+checks in 44 minutes. Each record check found every recorded figure again
+within its tolerance.
+
 Not run
 -------
 
 Release 1.1, ``make signoff`` from a clean checkout with
-``SIGNOFF_RELEASE=1`` on all six configurations, has not run, and neither
-has the sign-off command at the release bars on the grade. The released
+``SIGNOFF_RELEASE=1`` on all six configurations, has not run. The released
 configurations were not signed off again in this run.
