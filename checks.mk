@@ -178,6 +178,19 @@ check-wrap:
 check-wrap-broken:
 	BUILD_DIR=$(WRAP_BUILD) tests/wrap/run_broken.sh
 
+# The slice's stored sums after quiet gaps, closed idle, on the grade and the
+# released build, and the broken reductions it must catch
+STORED_BUILD := build/stored_sums
+
+.PHONY: check-stored check-stored-broken
+
+check-stored:
+	SEED=1 BUILD_DIR=$(STORED_BUILD)/grade tests/stored_sums/run.sh
+	SEED=1 STORED_DESIGN=designs/ffx_slice.json BUILD_DIR=$(STORED_BUILD)/released tests/stored_sums/run.sh
+
+check-stored-broken:
+	BUILD_DIR=$(STORED_BUILD)/broken tests/stored_sums/run_broken.sh
+
 # Kit update ECO targets: no banned cell in any final netlist (the slices'
 # netlist inside the top too), and every macro and slice where the signed
 # layout has it. They judge the files as they stand.

@@ -76,6 +76,10 @@ step top_xcheck tests/xcheck/run_top.sh
 step round_wrap make check-wrap
 step round_wrap_broken make check-wrap-broken
 
+# The slice's stored sums after quiet gaps, and the broken reductions it must catch
+step stored_sums make check-stored
+step stored_sums_broken make check-stored-broken
+
 # The kit update, its cell map and the ECO's configurations, with the broken
 # inputs that the update's scripts must refuse
 step kit_update make kit-update check-eco-configs
