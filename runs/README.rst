@@ -229,3 +229,15 @@ register files' typical-only timing view are estimates.
      - 30,889 (synthesis), 48,731 placed
      - 268.2 x 429.0 die
      - ``r14_grade_1g1.rst``
+   * - r16
+     - ``ffx_slice_1g1``, testbench only
+     - the stored-sums bench, and the command's bench, coverage and
+       mutation checks with it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - unchanged
+     - ``r16_stored_sums.rst``
