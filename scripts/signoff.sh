@@ -150,8 +150,16 @@ for log in "$logs"/*.log; do
     grep -E '^(SIGNOFF|FAIL|ERROR) ' "$log" | sed 's/^/   /' || true
 done
 
-echo "signoff: ${passed} passed, ${failed} failed"
+# The command exits 0 on SIGNOFF OPEN and PARTIAL too, so each level's
+# verdict is read from its report as well.
 for level in $levels; do
-    tail -1 "build/signoff/${level}/report.txt" 2>/dev/null || true
+    verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+        "build/signoff/${level}/report.json" 2>/dev/null) || verdict="no report"
+    echo "${level}: ${verdict}"
+    if [ "$verdict" != PASS ]; then
+        failed=$((failed + 1))
+    fi
 done
+
+echo "signoff: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
