@@ -66,3 +66,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n is asynchronous at the port and reaches only the reset synchronizer"
+
+# The stored sums after a quiet gap behind a sweep, closed idle: the answer
+# to mutant 110, which the locked testbench does not reach
+[[extra_bench]]
+top = "ffx_slice_stored_tb"
+files = ["models/fakeregfile_128x64.sv", "model/ffx_arith_pkg.sv", "model/ffx_slice_model.sv", "tests/stored_sums/ffx_slice_stored_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
