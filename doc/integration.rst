@@ -681,8 +681,11 @@ levels at 909 ps at the sign-off command's default and release bars, on the same
 outlines, pins and macro places: +63.2 ps of setup at SS and +6.3 ps of
 hold at FF in the slice, +45.2 ps and +8.2 ps in the top, with IR drop of
 0.62% and 1.49%. Flat timing across the hierarchy keeps +44.1 ps of setup
-and +6.3 ps of hold. Its release run, ``make signoff`` from a clean
-checkout, has not run yet.
+and +6.3 ps of hold.
+
+Release 1.1 (run record "r15: release 1.1") rebuilt all six configurations
+from a clean checkout, byte for byte as signed, and signed each off at the
+release bars, with the figures above.
 
 After the kit update the views to use are the ``_eco`` sets in
 ``build/views``, and the ``_1g1`` sets for the 1.1 GHz grade. Figures through the register files and SRAMs rest on their

@@ -229,6 +229,72 @@ register files' typical-only timing view are estimates.
      - 30,889 (synthesis), 48,731 placed
      - 268.2 x 429.0 die
      - ``r14_grade_1g1.rst``
+   * - r15
+     - ``ffx_slice``, release 1.1
+     - GDS, full sign-off at the release bars (PASS)
+     - +0.073
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 39,569 (synthesis), 50,149 placed
+     - 127.0 x 152.0 die, 52.0%
+     - ``r15_release_1g1.rst``
+   * - r15
+     - ``ffx_top``, release 1.1
+     - GDS, full sign-off at the release bars (PASS)
+     - +0.116
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 31,720 (synthesis), 51,746 placed
+     - 268.2 x 429.0 die
+     - ``r15_release_1g1.rst``
+   * - r15
+     - ``ffx_slice_eco``, release 1.1
+     - GDS, full sign-off at the release bars (PASS)
+     - +0.058
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 41,833 (synthesis in the update's cells), 53,125 placed
+     - 127.0 x 152.0 die, 56.9%
+     - ``r15_release_1g1.rst``
+   * - r15
+     - ``ffx_top_eco``, release 1.1
+     - GDS, full sign-off at the release bars (PASS)
+     - +0.109
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 35,099 (synthesis in the update's cells), 55,398 placed
+     - 268.2 x 429.0 die
+     - ``r15_release_1g1.rst``
+   * - r15
+     - ``ffx_slice_1g1``, release 1.1
+     - GDS, full sign-off at 909 ps at the release bars (PASS)
+     - +0.063
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 39,527 (synthesis), 49,242 placed
+     - 127.0 x 152.0 die, 56.2%
+     - ``r15_release_1g1.rst``
+   * - r15
+     - ``ffx_top_1g1``, release 1.1
+     - GDS, full sign-off at 909 ps at the release bars (PASS)
+     - +0.045
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 30,889 (synthesis), 48,731 placed
+     - 268.2 x 429.0 die
+     - ``r15_release_1g1.rst``
    * - r16
      - ``ffx_slice_1g1``, testbench only
      - the stored-sums bench, and the command's bench, coverage and

@@ -2,7 +2,9 @@ r16: the stored-sums testbench catches the grade slice's mutant 110
 ====================================================================
 
 The grade slice's sign-off in run r14 left one new survivor of the command's
-mutation check:
+mutation check, and release run r15 showed the same fault as survivor 110
+of the released slice, in both of its builds (``stage_valid[4]`` there),
+since the grade's stage in the reduction moved the command's draw:
 
 .. code-block:: text
 
@@ -56,9 +58,10 @@ the specification. Without it, one round of seed 6 missed.
      - mutant 110: BENCH FAIL with seeds 1 and 2; no mutant: BENCH PASS
 
 The grade slice's configuration names the bench under ``[[extra_bench]]``
-with seeds 1 and 2 (commit 3654f03). A run of the command's bench, coverage
-and mutation checks alone on the grade's sources (``--only design,bench``,
-then ``--only coverage,mutants``, each with its own output folder) passed:
+with seeds 1 and 2 (commit 3654f03), and so, after r15, do the released
+slice's and its ECO's. Runs of the command's bench, coverage and mutation
+checks alone on the sources (``--only design,bench``, then ``--only
+coverage,mutants``, each with its own output folder) passed. On the grade:
 
 .. code-block:: text
 
@@ -69,11 +72,15 @@ then ``--only coverage,mutants``, each with its own output folder) passed:
 
    110,control,caught,ffx_slice_stored_tb.seed=2,"rtl/ffx_reduce.sv:219: ..."
 
+On the released slice, ``110,control,caught,ffx_slice_stored_tb.seed=1``,
+and on its ECO, ``seed=2``, each with the same survivors 6, 91, 95 and 101
+and the same figures.
+
 .. list-table::
    :header-rows: 1
 
-   * - Grade slice
-     - Before (r14)
+   * - Grade slice, and released slice since r15
+     - Before (r14, r15)
      - After
    * - Mutants caught, all
      - 29 of 30
@@ -88,7 +95,7 @@ then ``--only coverage,mutants``, each with its own output folder) passed:
 The command does not count an extra bench at its release bars, so at a
 release mutant 110 still counts as a survivor, within the bars. The bench
 catches 39 of the 51 drawn mutants on its own and none of the four other
-survivors, whose reasons stand in run records r06 and r07. It was not added
-to the released slice's configuration, which has no survivor that it
-catches. The full sign-off of the grade slice was not run again for this
-change: only its configuration's bench list changed.
+survivors, whose reasons stand in run records r06 and r07. The full
+sign-off of the slices was not run again for this change: only their
+configurations' bench lists changed, and the ECO's configuration is written
+from the released one by ``make eco-configs``.
