@@ -246,8 +246,8 @@ Runs are named as in the runs table (``r14``).
        check.
      - medium
      - The release bars allow nothing open.
-     - the grade's release run at ``--release`` on all six configurations
-       (not run yet)
+     - release run r15 at ``--release`` on all six configurations, with
+       ``signoff/pending`` empty
    * - C1
      - The scan stitch's flop insertion stopped on the placed top, since a
        buffer stands between each slice's ``scan_out`` pin and its port.
