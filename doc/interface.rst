@@ -8,6 +8,30 @@ document gives everything that is seen at the ports and registers of both
 levels, ``ffx_top`` and the hardened slice ``ffx_slice``, fully enough to
 verify the design from it. Sizes and timing are derived in the plan.
 
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Builds
+     - Change
+   * - 1
+     - ``ffx_top`` and ``ffx_slice`` (release 1.0), their kit update's ECO
+       ``ffx_top_eco`` and ``ffx_slice_eco`` (release 1.1), and the 1.1 GHz
+       grade ``ffx_top_1g1`` and ``ffx_slice_1g1``
+     - First revision. Beat 0 bits 215:176 are 0 and ID reads 0x46465801.
+   * - 2
+     - ``ffx_top_eco2``, the record timestamp ECO on the signed top of the
+       kit update's build (release 1.2)
+     - Beat 0 bits 215:176 hold T, the time of the record's last counted
+       packet (see "Last packet time"), and ID reads 0x46465802.
+
+The slice and its ports are the same in both revisions. Everything in this
+document holds for both revisions unless a revision is named. Software tells
+the two record layouts apart by the ID register.
+
 Clocks and resets
 -----------------
 
@@ -196,6 +220,9 @@ A record is two beats, ``tlast`` on the second. All bits not listed are 0.
      - S, the sum of c·log2(c) over the bins, 8 fraction bits.
    * - 175:160
      - H, the entropy in bits, 8 fraction bits.
+   * - 215:176
+     - T, the time of the last counted packet (revision 2; 0 in
+       revision 1).
 
 .. list-table:: Beat 1
    :header-rows: 1
@@ -210,6 +237,37 @@ A record is two beats, ``tlast`` on the second. All bits not listed are 0.
        the TUSER timestamp. Packet 0 has 0.
 
 Fields of packets at or beyond the packet count are 0.
+
+Last packet time
+~~~~~~~~~~~~~~~~
+
+In revision 2, T in beat 0 bits 215:176 is the 40-bit TUSER timestamp
+(bits 71:32) of packet count - 1, the last packet that the record counts,
+exactly as it arrived on the channel: no offset, no unit change and no
+rounding. T is the same timestamp that the record's last inter-arrival time
+is taken against, so for packet count n the times of all n packets follow
+from T and the inter-arrival times of beat 1, within their 16 ns units and
+modulo 2^40 ns. A record with packet count 1 has T equal to its only
+packet's time. Timestamps may take any 40-bit value, and a flow may cross
+the wrap from 2^40 - 1 to 0; T is then simply the timestamp as sent.
+
+- Window close: the packet that reaches the window closes the flow, and T is
+  that packet's time.
+- Idle close: T is the time of the last packet that was counted before the
+  timeout. The scanner's close does not change it.
+
+No packet after the close decision moves T. A packet of the flow that is
+looked up after the close finds the entry done or its slot closing, and is
+skipped as in the table of "Lookup"; the skipped packet is not counted and
+its time reaches no record. A lookup that hits the slot in the same cycle as
+an idle close wins, as "Requests that meet on one resource" states; that
+packet is then counted, the close does not happen, and the record that
+follows later carries that packet or a later one as its last. Skipped
+snippets, untracked flows and flows on a second channel never set T.
+
+Records are exported in the order that the export takes the slices' results;
+each record's T belongs to its own flow, whatever order the records leave
+in. In revision 1 bits 215:176 are 0.
 
 An abort beat is a single beat with ``tlast`` set, bit 43 set and all other
 bits 0. It is sent once, as the first beat after a core reset, when a reset
@@ -337,8 +395,9 @@ writes to them or to read-only registers are ignored.
    * - 0x0F24
      - ID
      - 31:0
-     - 0x46465801
-     - Read only.
+     - by revision
+     - Read only. Revision 1 reads 0x46465801, revision 2 reads 0x46465802
+       (see "Revisions").
 
 A write reaches the core within 7 ring cycles after it leaves the node. The counters are copied to the ring domain continuously, so a read
 returns a value that is at most 12 ring cycles old. A configuration change
