@@ -1,0 +1,92 @@
+--- a/model/ffx_model.sv
++++ b/model/ffx_model.sv
+@@ -10,7 +10,7 @@
+   localparam int BUFFER_ENTRIES = 8;
+   localparam int MAX_BEATS = 16;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h4646_5801;
++  localparam logic [31:0] ID_VALUE = 32'h4646_5802;
+ 
+   // classes a flow-table way can be in
+   localparam int CLASS_INVALID = 1;
+@@ -452,6 +452,7 @@
+       result.beat[0][87:64] = bytes;
+       result.beat[0][131:96] = sum;
+       result.beat[0][175:160] = entropy(bytes, sum);
++      result.beat[0][215:176] = source.last_arrival;
+       for (int packet = 0; packet < source.packets; packet++) begin
+         result.beat[1][16*packet +: 16] = source.wire_length[packet];
+         result.beat[1][128 + 16*packet +: 16] = source.gap[packet];
+@@ -464,17 +465,13 @@
+     function void add_packet(flow target, snippet packet);
+       int index = target.packets;
+       logic [39:0] arrival = packet.arrival();
+-      if (arrival[3:0] != 0)
+-        problem($sformatf("arrival time %0d of flow %0h is not a multiple of 16",
+-                          arrival, target.hash));
+       target.wire_length[index] = packet.wire_length();
+       if (index == 0) begin
+         target.gap[index] = '0;
+       end else begin
+-        longint difference = longint'(arrival) - longint'(target.last_arrival);
+-        if (difference < 0)
+-          problem($sformatf("arrival time of flow %0h goes backwards", target.hash));
+-        target.gap[index] = (difference / 16 > 65535) ? 16'hFFFF : 16'(difference / 16);
++        // modulo 2^40, so a time before the last one is a gap of nearly 2^40
++        logic [39:0] difference = arrival - target.last_arrival;
++        target.gap[index] = difference[39:4] > 36'd65535 ? 16'hFFFF : difference[19:4];
+       end
+       target.last_arrival = arrival;
+       for (int beat = 0; beat < packet.beats() && beat < MAX_BEATS; beat++) begin
+@@ -835,9 +832,33 @@
+ 
+     static function string record_text(logic [255:0] beat0, logic [255:0] beat1);
+       return $sformatf(
+-          "hash %08h ch %0d slot %0d count %0d reason %0d abort %0d N %0d S %0d H %0d wl %h ia %h",
++          "hash %08h ch %0d slot %0d count %0d reason %0d abort %0d N %0d S %0d H %0d T %010h wl %h ia %h",
+           beat0[31:0], beat0[33:32], beat0[37:34], beat0[41:38], beat0[42], beat0[43],
+-          beat0[87:64], beat0[131:96], beat0[175:160], beat1[127:0], beat1[255:128]);
++          beat0[87:64], beat0[131:96], beat0[175:160], beat0[215:176], beat1[127:0],
++          beat1[255:128]);
++    endfunction
++
++    // names of the fields in which two records differ
++    static function string fields_differ(logic [255:0] seen0, logic [255:0] seen1,
++                                         logic [255:0] expected0, logic [255:0] expected1);
++      string names [11] = '{"hash", "channel", "count", "reason", "abort", "N", "S", "H", "T",
++                            "wire lengths", "inter-arrival times"};
++      int high [11] = '{31, 33, 41, 42, 43, 87, 131, 175, 215, 127, 255};
++      int low [11] = '{0, 32, 38, 42, 43, 64, 96, 160, 176, 0, 128};
++      logic [255:0] difference [2];
++      string result = "";
++      difference[0] = seen0 ^ expected0;
++      difference[1] = seen1 ^ expected1;
++      foreach (names[field]) begin
++        int beat = field < 9 ? 0 : 1;
++        logic [255:0] mask = ((256'd1 << (high[field] - low[field] + 1)) - 256'd1) << low[field];
++        if ((difference[beat] & mask) != 0)
++          result = {result, result == "" ? "" : ", ", names[field]};
++        difference[beat] &= ~mask;
++      end
++      if (difference[0] != 0 || difference[1] != 0)
++        result = {result, result == "" ? "" : ", ", "other bits"};
++      return result;
+     endfunction
+ 
+     // Takes one record seen at the export and returns what is wrong with it.
+@@ -885,9 +906,12 @@
+         return {"unexpected record: ", record_text(beat0, beat1)};
+       if (matched == null) begin
+         message = {"record differs: seen ", record_text(beat0, beat1)};
+-        foreach (candidate.outcomes[outcome])
+-          message = {message, "; expected ", record_text(candidate.outcomes[outcome].beat[0],
+-                                                          candidate.outcomes[outcome].beat[1])};
++        foreach (candidate.outcomes[outcome]) begin
++          record expected = candidate.outcomes[outcome];
++          message = {message, "; expected ", record_text(expected.beat[0], expected.beat[1]),
++                     " (differs in ", fields_differ(masked, beat1, expected.beat[0],
++                                                    expected.beat[1]), ")"};
++        end
+         if (candidate.outcomes.size() == 0)
+           message = {message, "; the flow is still open in the model"};
+         return message;
