@@ -219,6 +219,8 @@ clean-slice:
 FORCE:
 
 include tools/eco.mk
+include eco2.mk
+include tools/eco2.mk
 include grade.mk
 include tools/sizes.mk
 include views.mk
