@@ -191,6 +191,20 @@ check-stored:
 check-stored-broken:
 	BUILD_DIR=$(STORED_BUILD)/broken tests/stored_sums/run_broken.sh
 
+# The top's full-range timestamp bench on the release, the grade and
+# revision 2, and the broken inter-arrival times it must catch
+TIMES_BUILD := build/timestamps
+
+.PHONY: check-times check-times-broken
+
+check-times: $(ECO2_SOURCES_DONE)
+	SEED=1 BUILD_DIR=$(TIMES_BUILD)/released tests/timestamps/run.sh
+	SEED=1 TIMES_DESIGN=designs/ffx_top_1g1.json BUILD_DIR=$(TIMES_BUILD)/grade tests/timestamps/run.sh
+	SEED=1 TIMES_DESIGN=designs/ffx_top_eco2.json TIMES_REVISION=2 BUILD_DIR=$(TIMES_BUILD)/eco2 tests/timestamps/run.sh
+
+check-times-broken:
+	BUILD_DIR=$(TIMES_BUILD)/broken tests/timestamps/run_broken.sh
+
 # Kit update ECO targets: no banned cell in any final netlist (the slices'
 # netlist inside the top too), and every macro and slice where the signed
 # layout has it. They judge the files as they stand.
@@ -253,11 +267,12 @@ check-kit-broken: $(ECO_CELL_MAP)
 	rm -rf $(KIT_BROKEN)/no_slvt_out $(KIT_BROKEN)/no_m5_out
 	@echo "kit update: every broken input failed"
 
-# The ECO's sign-off configurations follow the signed ones.
+# The ECOs' sign-off configurations follow the signed ones.
 .PHONY: eco-configs check-eco-configs
 eco-configs:
 	python3 scripts/eco_config.py ffx_slice --signed signoff/ffx_slice.toml --out signoff/ffx_slice_eco.toml
 	python3 scripts/eco_config.py ffx_top --signed signoff/ffx_top.toml --out signoff/ffx_top_eco.toml
+	python3 scripts/eco_config.py ffx_top_eco2 --signed signoff/ffx_top.toml --out signoff/ffx_top_eco2.toml
 
 check-eco-configs:
 	@mkdir -p $(ECO_BROKEN)
@@ -265,5 +280,7 @@ check-eco-configs:
 	python3 scripts/eco_config.py ffx_top --signed signoff/ffx_top.toml --out $(ECO_BROKEN)/ffx_top_eco.toml
 	cmp $(ECO_BROKEN)/ffx_slice_eco.toml signoff/ffx_slice_eco.toml
 	cmp $(ECO_BROKEN)/ffx_top_eco.toml signoff/ffx_top_eco.toml
+	python3 scripts/eco_config.py ffx_top_eco2 --signed signoff/ffx_top.toml --out $(ECO_BROKEN)/ffx_top_eco2.toml
+	cmp $(ECO_BROKEN)/ffx_top_eco2.toml signoff/ffx_top_eco2.toml
 
 .DEFAULT_GOAL := $(checks_default_goal)
