@@ -31,7 +31,9 @@ ECO2_FINAL_DEF ?= build/ffx_top_eco2/6_final.def
 ECO2_FINAL_NETLIST ?= $(ECO2_FINAL_DEF:.def=.v)
 ECO2_EDIT_CELLS ?= build/ffx_top_eco2/reports/eco2_1_edit_cells.txt
 ECO2_REPAIR_CELLS ?= build/ffx_top_eco2/reports/eco2_2_repair_cells.txt build/ffx_top_eco2/reports/5_route_cells.txt
-ECO2_LIMITS ?=
+# The ECO's size, against the plan's budget: the change's 2,300 cells and
+# their repair, and a tenth of the top's nets routed again
+ECO2_LIMITS ?= cells_added=3000 cells_removed=100 cells_resized=500 cells_moved=500 nets_rerouted=6000
 ECO2_CHECK := python3 scripts/check_eco2.py --banned build/kit/banned_cells.txt --signed $(ECO2_START_DEF) \
 	$(addprefix --edit-cells ,$(ECO2_EDIT_CELLS)) $(addprefix --repair-cells ,$(ECO2_REPAIR_CELLS)) \
 	$(addprefix --max ,$(ECO2_LIMITS))
