@@ -42,6 +42,13 @@ $(ECO2_CELLS)/%.tcl: $(ECO2_CELLS)/%.inputs
 	python3 scripts/eco2_cells.py --block $* --out $@ $(ECO2_CELLS)/$*/ffx_eco2_$*.v
 
 # Stages on the signed kit-update top's final database
+# $(call eco2_layout,SCRIPT,LOG,STAGE): the kit update's stage frame, which
+# names the start database, with the ECO's own summary lines
+define eco2_layout
+	$(call eco_stage,top,$(TOP),$(ECO2_BUILD),$(1),$(TOP_NETLIST),$(TOP_SDC),$(2),$(TOP_ECO_BUILD)/6_final.odb)
+	@grep -E '^eco2:' $(2) || true
+endef
+
 # $(call eco2_stage,STAGE,SCRIPT,PREVIOUS)
 define eco2_stage
 $(ECO2_BUILD)/$(1).inputs: $(3) $(TOP_ECO_SLICE_LEF) $(TOP_ECO_SLICE_LIBS) $(foreach block,$(ECO2_LOGIC_BLOCKS),$(ECO2_CELLS)/$(block).tcl) FORCE
@@ -51,7 +58,7 @@ $(ECO2_BUILD)/$(1).odb: export SLICE_LEF = $(TOP_ECO_SLICE_LEF)
 $(ECO2_BUILD)/$(1).odb: export SLICE_LIB = $(TOP_ECO_SLICE_LIB)
 $(ECO2_BUILD)/$(1).odb: export ECO2_CELLS = $(ECO2_CELLS)
 $(ECO2_BUILD)/$(1).odb: $(ECO2_BUILD)/$(1).inputs
-	$$(call eco_stage,top,$(TOP),$(ECO2_BUILD),$(2),$(TOP_NETLIST),$(TOP_SDC),$(ECO2_BUILD)/logs/$(1).log,$(TOP_ECO_BUILD)/6_final.odb)
+	$$(call eco2_layout,$(2),$(ECO2_BUILD)/logs/$(1).log)
 endef
 
 $(eval $(call eco2_stage,eco2_1_edit,flow/eco2/1_edit.tcl,$(TOP_ECO_BUILD)/6_final.odb))

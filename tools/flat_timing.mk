@@ -8,7 +8,7 @@ FLAT_OUT ?= build/flat_timing
 FLAT_BROKEN := $(FLAT_OUT)/broken
 FLAT_STEP = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tools/layout/flat_timing.sh
 
-.PHONY: flat-timing flat-timing-broken flat-timing-eco flat-timing-1g1 flat-timing-1g1-broken
+.PHONY: flat-timing flat-timing-broken flat-timing-eco flat-timing-eco2 flat-timing-1g1 flat-timing-1g1-broken
 
 # It reads the final netlists and the hand-off SPEF of both levels (make
 # views), which carry the vias' resistance, as they stand, and does not
@@ -46,6 +46,14 @@ flat-timing-broken:
 flat-timing-eco:
 	FLOW_HOME=$(KIT_HOME) THREADS=$(THREADS) FLAT_OUT=build/flat_timing_eco \
 	  FLAT_TOP_NETLIST=build/ffx_top_eco/6_final.v FLAT_TOP_SPEF=build/views/ffx_top_eco/ffx_top_SS.spef \
+	  FLAT_SLICE_NETLIST=build/ffx_slice_eco/6_final.v FLAT_SLICE_SPEF=build/views/ffx_slice_eco/ffx_slice_SS.spef \
+	  tools/layout/flat_timing.sh
+
+# The record timestamp ECO's top on its hand-off SPEF, with the kit update's
+# slices
+flat-timing-eco2:
+	FLOW_HOME=$(KIT_HOME) THREADS=$(THREADS) FLAT_OUT=build/flat_timing_eco2 \
+	  FLAT_TOP_NETLIST=build/ffx_top_eco2/6_final.v FLAT_TOP_SPEF=build/views/ffx_top_eco2/ffx_top_SS.spef \
 	  FLAT_SLICE_NETLIST=build/ffx_slice_eco/6_final.v FLAT_SLICE_SPEF=build/views/ffx_slice_eco/ffx_slice_SS.spef \
 	  tools/layout/flat_timing.sh
 
