@@ -226,3 +226,4 @@ include tools/sizes.mk
 include views.mk
 include checks.mk
 include checks_1g1.mk
+include checks_eco2.mk

@@ -1,15 +1,16 @@
 # Hand-off views of both levels, in the frozen build, after the late kit
-# update and in the 1.1 GHz grade, each set in build/views/CONFIGURATION
+# update and in the 1.1 GHz grade, and of the top of the record timestamp
+# ECO, each set in build/views/CONFIGURATION
 
 views_default_goal := $(.DEFAULT_GOAL)
 
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_CONFIGS := ffx_slice ffx_top ffx_slice_eco ffx_top_eco ffx_slice_1g1 ffx_top_1g1
+VIEW_CONFIGS := ffx_slice ffx_top ffx_slice_eco ffx_top_eco ffx_slice_1g1 ffx_top_1g1 ffx_top_eco2
 VIEW_GRADE_CONFIGS := ffx_slice_1g1 ffx_top_1g1
 
-.PHONY: views views-1g1 check-views check-views-broken
+.PHONY: views views-1g1 views-eco2 check-views check-views-broken
 
 # Each configuration: its design, level, build, the stage macro that runs
 # its scripts (the ECO's and the grade's on the updated kit), and for a top
@@ -20,39 +21,47 @@ view_design_ffx_slice_1g1 := $(SLICE)
 view_design_ffx_top := $(TOP)
 view_design_ffx_top_eco := $(TOP)
 view_design_ffx_top_1g1 := $(TOP)
+view_design_ffx_top_eco2 := $(TOP)
 view_level_ffx_slice := slice
 view_level_ffx_slice_eco := slice
 view_level_ffx_slice_1g1 := slice
 view_level_ffx_top := top
 view_level_ffx_top_eco := top
 view_level_ffx_top_1g1 := top
+view_level_ffx_top_eco2 := top
 view_build_ffx_slice := $(SLICE_BUILD)
 view_build_ffx_slice_eco := $(SLICE_ECO_BUILD)
 view_build_ffx_slice_1g1 := $(G1_SLICE_BUILD)
 view_build_ffx_top := $(TOP_BUILD)
 view_build_ffx_top_eco := $(TOP_ECO_BUILD)
 view_build_ffx_top_1g1 := $(G1_TOP_BUILD)
+view_build_ffx_top_eco2 := $(ECO2_BUILD)
 view_stage_ffx_slice := layout_stage
 view_stage_ffx_slice_eco := eco_stage
 view_stage_ffx_slice_1g1 := eco_stage
 view_stage_ffx_top := layout_stage
 view_stage_ffx_top_eco := eco_stage
 view_stage_ffx_top_1g1 := eco_stage
+view_stage_ffx_top_eco2 := eco_stage
 view_home_ffx_slice := $(FLOW_HOME)
 view_home_ffx_slice_eco := $(KIT_HOME)
 view_home_ffx_slice_1g1 := $(KIT_HOME)
 view_home_ffx_top := $(FLOW_HOME)
 view_home_ffx_top_eco := $(KIT_HOME)
 view_home_ffx_top_1g1 := $(KIT_HOME)
+view_home_ffx_top_eco2 := $(KIT_HOME)
 view_slices_ffx_top := $(SLICE_VIEWS)
 view_slices_ffx_top_eco := $(SLICE_ECO_VIEWS)
 view_slices_ffx_top_1g1 := $(G1_SLICE_VIEWS)
+view_slices_ffx_top_eco2 := $(SLICE_ECO_VIEWS)
 view_sdc_ffx_top := $(TOP_SDC)
 view_sdc_ffx_top_eco := $(TOP_SDC)
 view_sdc_ffx_top_1g1 := $(G1_TOP_SDC)
+view_sdc_ffx_top_eco2 := $(TOP_SDC)
 view_constraints_ffx_top := $(TOP_CONSTRAINTS)
 view_constraints_ffx_top_eco := $(TOP_CONSTRAINTS)
 view_constraints_ffx_top_1g1 := $(G1_TOP_CONSTRAINTS)
+view_constraints_ffx_top_eco2 := $(TOP_CONSTRAINTS)
 view_netlist_ffx_top_1g1 := $(G1_TOP_BUILD)/1_synth.v
 
 # The grade's top model reads the hand-off SPEF, which has the vias'
@@ -64,6 +73,7 @@ view_files = $(foreach config,$(1),$(addprefix $(VIEWS)/$(config)/$(view_design_
 
 views: $(call view_files,$(VIEW_CONFIGS))
 views-1g1: $(call view_files,$(VIEW_GRADE_CONFIGS))
+views-eco2: $(call view_files,ffx_top_eco2)
 
 # $(call view_set,CONFIG): SPEF, SDC, GDS and netlist of every configuration.
 # The router's extraction leaves the vias' resistance out, so the SPEF is
@@ -98,8 +108,8 @@ endef
 
 $(foreach config,$(VIEW_CONFIGS),$(eval $(call view_set,$(config))))
 $(foreach config,$(VIEW_CONFIGS),$(eval $(VIEWS)/$(config)/%: export VIEW_OUT = $(VIEWS)/$(config)))
-$(foreach config,ffx_top ffx_top_eco ffx_top_1g1,$(eval $(VIEWS)/$(config)/%: export SLICE_LEF = $(view_slices_$(config))/$(SLICE).lef))
-$(foreach config,ffx_top ffx_top_eco ffx_top_1g1,$(eval $(VIEWS)/$(config)/%: export SLICE_LIB = $(view_slices_$(config))/$(SLICE)_SS.lib))
+$(foreach config,ffx_top ffx_top_eco ffx_top_1g1 ffx_top_eco2,$(eval $(VIEWS)/$(config)/%: export SLICE_LEF = $(view_slices_$(config))/$(SLICE).lef))
+$(foreach config,ffx_top ffx_top_eco ffx_top_1g1 ffx_top_eco2,$(eval $(VIEWS)/$(config)/%: export SLICE_LIB = $(view_slices_$(config))/$(SLICE)_SS.lib))
 
 # The grade's scripts take its settings, and its hand-off SDC comes from the
 # grade's own mode files.
@@ -147,6 +157,7 @@ endef
 $(eval $(call top_views,ffx_top))
 $(eval $(call top_views,ffx_top_eco))
 $(eval $(call top_views,ffx_top_1g1))
+$(eval $(call top_views,ffx_top_eco2))
 
 # Each set is read back: the GDS, the abstract and Liberty in the timer, and
 # the netlist linked against them with its SPEF and each mode's SDC. The
@@ -155,6 +166,7 @@ CHECK_VIEWS := build/checks/views
 check_views_slice_ffx_top := $(VIEWS)/ffx_slice
 check_views_slice_ffx_top_eco := $(VIEWS)/ffx_slice_eco
 check_views_slice_ffx_top_1g1 := $(VIEWS)/ffx_slice_1g1
+check_views_slice_ffx_top_eco2 := $(VIEWS)/ffx_slice_eco
 
 # $(call check_view_part,CONFIG,DIR,PART,MODE,LOG)
 define check_view_part
