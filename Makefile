@@ -184,10 +184,12 @@ ci-slice: $(SLICE_BUILD)/3_place.odb
 ci:
 	scripts/ci.sh
 
-# Every level from a clean checkout to GDS, the kit update's ECO of each and
-# the 1.1 GHz grade, then the sign-off command on each level and the
-# project's own checks. Its failures are the next work.
-signoff: views-slice images-slice final-top images-top kit-update views-slice-eco eco-slice eco-top images-eco grade-1g1 views
+# Every level from a clean checkout to GDS, the kit update's ECO of each,
+# the 1.1 GHz grade and the record timestamp ECO on the kit update's top,
+# then the sign-off command on each level and the project's own checks. Its
+# failures are the next work.
+signoff: views-slice images-slice final-top images-top kit-update views-slice-eco eco-slice eco-top images-eco grade-1g1 \
+	eco2 images-eco2 views
 	scripts/signoff.sh
 
 # The late kit update's ECO of both levels, each from its signed database

@@ -12,7 +12,9 @@ Hand-off views
 --------------
 
 Each level is handed over as one set of views in the frozen build and one
-after the late kit update, written from the level's final database.
+after the late kit update, written from the level's final database, and the
+top once more in revision 2 (``ffx_top_eco2``, "Record timestamp ECO
+(revision 2)" below).
 ``make views`` builds all four sets under ``build/views/``, one folder for
 each: ``ffx_slice``, ``ffx_top``, ``ffx_slice_eco`` and ``ffx_top_eco``. The
 views are built, never committed, and every file in a folder is named after
@@ -660,6 +662,33 @@ the export keeps 329 ps from its flops to the east pins and 379 ps from
 ``ex_tready`` to its flop. Flat timing finds 137 drivers without
 parasitics, all with no wire (54 unconnected outputs and 83 on nets without
 loads, most of them full adders' unused ``CON``).
+
+Record timestamp ECO (revision 2)
+---------------------------------
+
+Revision 2 of the interface specification adds T, the time of each record's
+last counted packet, to beat 0 bits 215:176, and the ID register reads
+0x46465802 in place of 0x46465801, so that software can tell the two record
+layouts apart. Nothing else changes at the ports, in the registers or in
+the latencies. It is a functional ECO on the signed top of the kit update's
+build, ``ffx_top_eco``, with the configuration ``ffx_top_eco2`` and its views
+in ``build/views/ffx_top_eco2``. The slices are the kit update's
+``ffx_slice_eco``, unchanged, with their views and sign-off report.
+
+The top's outline, pins, pin order, the five memories and the four slices
+stay as signed, so its abstract keeps its geometry and a floorplan built on
+``ffx_top_eco`` stays valid. Its Liberty, netlist, SPEF, SDC and GDS views
+are delivered again. Scan keeps its ports. The 40 new flops join the top's
+core chains near them (chain 20, on ``ring_clk``, takes none), so the
+lengths of chains 16 to 19 change, and a test program must take them from
+the final netlist, as ``tests/scan`` does.
+
+The released RTL, testbench and model are unchanged. Revision 2's RTL,
+testbench and model are the patches in ``eco/``, which make applies to a copy
+under ``build/eco2/src``. The ECO's stages are ``flow/eco2/``, its logic
+blocks ``flow/eco2/logic/``, and ``scripts/check_eco2.py`` checks its own
+targets. The plan, section "Record timestamp ECO", gives its size, region
+and timing.
 
 Status
 ------

@@ -87,6 +87,11 @@ step kit_update_broken make check-kit-broken
 step slice_eco_lock signoff run signoff/ffx_slice_eco.toml --only lock -j "$jobs" --out build/signoff/ci_slice_eco_lock
 step top_eco_lock signoff run signoff/ffx_top_eco.toml --only lock -j "$jobs" --out build/signoff/ci_top_eco_lock
 
+# The record timestamp ECO: revision 2's patched copy of the sources and its
+# synthesis on the updated kit, for its function runs and early checks
+step eco2_sources make eco2-sources
+step top_eco2_synthesis make THREADS="$jobs" synth-eco2
+
 # The 1.1 GHz grade: function at both levels, and the early constraint
 # checks of its synthesized top and its slice through placement, which need
 # the updated kit
@@ -95,8 +100,12 @@ step top_eco_lock signoff run signoff/ffx_top_eco.toml --only lock -j "$jobs" --
         --out build/signoff/ci_slice_1g1_function
     run_step top_1g1_function signoff run signoff/ffx_top_1g1.toml --only lock,design,bench -j "$grade_jobs" \
         --out build/signoff/ci_top_1g1_function
+    run_step top_eco2_function signoff run signoff/ffx_top_eco2.toml --only lock,design,bench -j "$grade_jobs" \
+        --out build/signoff/ci_top_eco2_function
 } &
 grade_function=$!
+step top_eco2_early signoff run signoff/ffx_top_eco2.toml --early build/ffx_top_eco2/1_synth.v -j "$jobs" \
+    --out build/signoff/ci_top_eco2_early
 step top_1g1_synthesis make THREADS="$jobs" synth-top-1g1
 step top_1g1_early signoff run signoff/ffx_top_1g1.toml --early build/ffx_top_1g1/1_synth.v -j "$jobs" \
     --out build/signoff/ci_top_1g1_early
@@ -104,11 +113,17 @@ step slice_1g1_flow make THREADS="$jobs" place-slice-1g1
 step slice_1g1_early signoff run signoff/ffx_slice_1g1.toml --early build/ffx_slice_1g1/3_place.def -j "$jobs" \
     --out build/signoff/ci_slice_1g1_early
 
+# The top's full-range timestamp bench on the release, the grade and
+# revision 2, and the broken inter-arrival times it must catch
+step timestamps make check-times
+step timestamps_broken make check-times-broken
+
 wait "$top_function"
 report_step top_function
 wait "$grade_function"
 report_step slice_1g1_function
 report_step top_1g1_function
+report_step top_eco2_function
 
 # Listed misses: each must still fail and stand in signoff/pending under its
 # own name. One that passes has a stale row, which fails the landing.

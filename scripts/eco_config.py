@@ -96,7 +96,7 @@ def frozen_eco2(start):
         "[frozen]",
         'start = "%s"' % start,
         'keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]',
-        'except = ["u_lookup.u_slots.info_time*", "eco2_clkbuf_info_time_*", "eco2_clknet_info_time_*"]',
+        'except = ["u_lookup.u_slots.info_time*", "eco2_clkbuf_info_time_*"]',
         'reason = "the record timestamp ECO on the signed kit-update top: the change\'s cells are added and placed in the slot state, its 40 flops are clocked by new buffers on leaves of the core clock\'s ungated tree, which are the clock tree\'s only changes, and are stitched into the top\'s core chains nearest them, then timing is repaired and the touched nets are routed again"',
     ]
 

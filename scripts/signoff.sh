@@ -1,6 +1,7 @@
 #!/bin/bash
 # Sign-off of every level in the frozen build, after the late kit update and
-# in the 1.1 GHz grade, and the project's own checks. The own checks run
+# in the 1.1 GHz grade, of the record timestamp ECO's top, and the project's
+# own checks. The own checks run
 # beside the sign-off runs; the slices run together, and each top after its
 # slice. Each run has its own output folder, and the last line counts the
 # steps. "signoff.sh 1g1" signs off the grade alone.
@@ -75,6 +76,21 @@ own_checks() {
         BUILD_DIR=build/scan/ffx_top_eco tests/scan/run.sh top
 }
 
+# The record timestamp ECO's own checks on revision 2's top, each with its
+# broken inputs
+eco2_checks() {
+    step eco2_targets make check-eco2
+    step eco2_targets_broken make check-eco2-broken
+    step eco2_top_layout make check-top-eco2
+    step eco2_cells make check-cells-eco2
+    step eco2_flat_timing make THREADS="$check_threads" flat-timing-eco2
+    step eco2_top_scan make check-scan-eco2
+    step eco2_top_xcheck make check-xcheck-top-eco2
+    step eco2_views make check-views-ffx_top_eco2
+    step timestamps make check-times
+    step timestamps_broken make check-times-broken
+}
+
 # The grade's own checks, each with its broken inputs
 grade_checks() {
     step slice_floorplan_1g1 make check-floorplan-slice-1g1
@@ -112,7 +128,7 @@ if [ "$scope" = 1g1 ]; then
     wait "$checks_run"
     levels="ffx_slice_1g1 ffx_top_1g1"
 else
-    { own_checks; grade_checks; } &
+    { own_checks; grade_checks; eco2_checks; } &
     checks_run=$!
 
     # The three slices run together. A top's run takes up to 36 GB, so the
@@ -127,9 +143,10 @@ else
     wait "$slice_run" "$slice_eco_run" "$slice_1g1_run"
     step top_signoff signoff run signoff/ffx_top.toml -j "$jobs" "${options[@]}" --out build/signoff/ffx_top
     step top_eco_signoff signoff run signoff/ffx_top_eco.toml -j "$jobs" "${options[@]}" --out build/signoff/ffx_top_eco
+    step top_eco2_signoff signoff run signoff/ffx_top_eco2.toml -j "$jobs" "${options[@]}" --out build/signoff/ffx_top_eco2
     signoff_top_1g1
     wait "$checks_run"
-    levels="ffx_slice ffx_top ffx_slice_eco ffx_top_eco ffx_slice_1g1 ffx_top_1g1"
+    levels="ffx_slice ffx_top ffx_slice_eco ffx_top_eco ffx_top_eco2 ffx_slice_1g1 ffx_top_1g1"
 fi
 
 # Verdicts
