@@ -57,8 +57,11 @@ reason for the export every cycle on ``info_slot``. ``rtl.patch`` adds
 beside the arrival flops, so only the 40 registered bits travel east. The
 export puts ``info_time`` into beat 0 without a register of its own:
 ``info_slot`` is the export's slot register, which holds from the result's
-capture to the beat-0 write, and a closing slot takes no packet, so the read
-holds through the write. Two assertions say so. One in the export checks that
+capture to the beat-0 write. A closing slot takes no packet, and the export
+frees the slot only in the cycle after the beat-0 write (``free_valid`` is
+the registered commit), so no new flow can take the slot and load its
+arrival before T is written, and the read holds through the write. Two assertions say so. One in the export checks that
 ``info_time`` at the beat-0 write equals its value at ``STEP_INFO``, and one in
-the top checks that bits 215:176 written into the queue equal the arrival
-register of the record's own slot.
+the top checks that bits 215:176 written into the queue equal the time of
+the last packet counted in the record's own slot, which the top keeps apart
+from the arrival flops, so that a wrong load of those flops shows too.

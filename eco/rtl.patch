@@ -118,16 +118,24 @@
      .rd_valid    (rd_valid),
      .rd_slot     (rd_slot),
      .rd_half     (rd_half),
-@@ -473,6 +476,14 @@
+@@ -473,6 +476,22 @@
      .ring_reset_core     (ring_reset_core)
    );
  
 +`ifndef SYNTHESIS
-+  // T in beat 0 is the last arrival of the record's own slot
++  // T in beat 0 is the time of the last packet counted in the record's own
++  // slot, kept here apart from the slot state's arrival flops.
++  logic [63:0][39:0] counted_time;
++
++  always_ff @(posedge clk) begin
++    if (u_lookup.update_hit || u_lookup.update_new)
++      counted_time[u_lookup.update_slot] <= u_lookup.decide_time_q;
++  end
++
 +  assert property (@(posedge clk) disable iff (reset)
 +                   u_export.write_beat0 |-> u_export.queue_write_data[215:176]
-+                                            == u_lookup.u_slots.arrival[u_export.slot])
-+    else $error("beat 0 of slot %0d carries another slot's time", u_export.slot);
++                                            == counted_time[u_export.slot])
++    else $error("beat 0 of slot %0d carries a time other than its last counted packet's", u_export.slot);
 +`endif
 +
    // Top scan chains

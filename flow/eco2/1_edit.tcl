@@ -105,18 +105,20 @@ set write_beat1 [find_inst "u_export.write_beat1\$_SDFF_PP0_"]
 dict set boundary beat_time write_beat1_n [pin_net $write_beat1 QN]
 set time_flops {}
 for {set bit 0} {$bit < 40} {incr bit} {
-    set name "u_lookup.u_slots.info_time\[$bit\]\$_DFF_P_"
+    # The name escapes its brackets as the synthesized registers' names do,
+    # so that it is the register of the patched RTL and not a bus bit.
+    set name "u_lookup.u_slots.info_time\\\[$bit\\\]\$_DFF_P_"
     set flop [odb::dbInst_create $block [$db findMaster $time_flop_master] $name]
     lappend time_flops $flop
-    set time_n [odb::dbNet_create $block "eco2_info_time_n\[$bit\]"]
+    set time_n [odb::dbNet_create $block "eco2_info_time_n_$bit"]
     [$flop findITerm QN] connect $time_n
-    dict set boundary bit_read$bit time_next [odb::dbNet_create $block "eco2_info_time_next\[$bit\]"]
+    dict set boundary bit_read$bit time_next [odb::dbNet_create $block "eco2_info_time_next_$bit"]
     [$flop findITerm D] connect [dict get $boundary bit_read$bit time_next]
     dict set boundary beat_time "time_n\[$bit\]" $time_n
 
     set ram_pin [$queue findITerm "wd_in\[[expr {176 + $bit}]\]"]
     dict set boundary beat_time "beat1_data\[$bit\]" [$ram_pin getNet]
-    set write_data [odb::dbNet_create $block "eco2_queue_write_data\[[expr {176 + $bit}]\]"]
+    set write_data [odb::dbNet_create $block "eco2_queue_write_data_[expr {176 + $bit}]"]
     $ram_pin disconnect
     $ram_pin connect $write_data
     dict set boundary beat_time "write_data\[$bit\]" $write_data
@@ -133,7 +135,7 @@ for {set bit 0} {$bit < 2} {incr bit} {
     lappend ring_flops $flop
     set d_pin [$flop findITerm D]
     dict set boundary id_read "data_next\[$bit\]" [$d_pin getNet]
-    set data_eco [odb::dbNet_create $block "eco2_ring_out_next\[$bit\]"]
+    set data_eco [odb::dbNet_create $block "eco2_ring_out_next_$bit"]
     $d_pin disconnect
     $d_pin connect $data_eco
     dict set boundary id_read "data_eco\[$bit\]" $data_eco

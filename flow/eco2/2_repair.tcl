@@ -44,7 +44,7 @@ set change_cells {}
 set list [open $build/reports/eco2_1_edit_cells.txt]
 foreach line [split [read $list] \n] {
     if {$line ne "" && ![string match #* $line]} {
-        dict set change_cells [lindex $line 0] 1
+        dict set change_cells [lindex [split $line " "] 0] 1
     }
 }
 close $list

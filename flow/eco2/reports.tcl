@@ -20,12 +20,12 @@ proc report_eco2_paths {name} {
         puts $report [format "%-30s %2d ends  setup %.1f ps  hold %.1f ps" $label [llength $ends] $setup $hold]
         puts [format "eco2: %s, worst setup %.1f ps, hold %.1f ps" $label $setup $hold]
     }
-    puts $report ""
-    foreach ends [list $read_ends $queue_ends $ring_ends] {
-        puts $report [report_checks -path_delay max -to $ends -scenes $slow -format full_clock_expanded -fields {slew cap fanout}]
-        puts $report [report_checks -path_delay min -to $ends -scenes $fast -format full_clock_expanded]
-    }
     close $report
+    set file $::build/reports/${name}_eco2_paths.rpt
+    foreach ends [list $read_ends $queue_ends $ring_ends] {
+        report_checks -path_delay max -to $ends -scenes $slow -format full_clock_expanded -fields {slew cap fanout} >> $file
+        report_checks -path_delay min -to $ends -scenes $fast -format full_clock_expanded >> $file
+    }
 }
 
 # Clock slew of the new clock nets and the leaves that feed them, the
