@@ -310,3 +310,88 @@ reviewer's assertions are not part of the repository, so the released
 benches and the sign-off runs of r14 are what the project reruns. The
 reviewer did not run the sign-off command, flat timing, or the four-state
 runs on the grade.
+
+Record timestamp ECO
+--------------------
+
+The plan of revision 2 (plan, "Record timestamp ECO") was reviewed after
+release 1.1 by one reviewer with the requirements, the plan, the locked
+limits of ``ffx_top_eco2`` and the released RTL, bench, model and ECO
+scripts, who worked T through the RTL for window and idle closes,
+back-to-back packets, a renewed lookup, WINDOW 1 and 8, TIMEOUT 0 and a slot
+freed and taken again. T itself came out right, and the plan changed as
+rows 16 to 20 say. The change itself then went to one reviewer who had no
+part in it, with the requirements, the specification and the patches.
+Their cases are E1 onwards. Runs are named as in the runs table (``r17``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The bench and model that judge T are patches in ``eco/``, outside the
+       lock. An RTL patch and a model patch that take T the same wrong way
+       would pass the bench, the mutants and the lock check together.
+     - high
+     - The bench and model patches are written from the specification
+       apart from the RTL patch, and land before it.
+     - commit order (the bench and model patches land in 55987d6, the RTL
+       patch in af77221); the three planted faults of ``ffx_top_eco2`` fail
+       the bench (r17)
+   * - 17
+     - Every arrival time of the released top bench is a multiple of 16
+       below 2^23, so T cut to 32 bits passes, and the inter-arrival
+       time's mod 2^40 and floor were never driven in the released build.
+     - high
+     - Revision 2's bench draws each flow's base from the whole 40-bit
+       range off the 16 ns grid and crosses 2^32 and 2^40, and the model
+       takes gaps mod 2^40, floored. Planted faults: T cut to 32 bits, T
+       loaded on a renewed lookup, T of the previous record. The released
+       build's gap is listed, and a full-range timestamp bench drives it.
+     - ``[[fault]]`` entries of ``ffx_top_eco2``; ``tests/timestamps`` on
+       the release, the grade and revision 2 (``make check-times``), an
+       extra bench of ``ffx_top``, ``ffx_top_eco``, ``ffx_top_1g1`` and
+       ``ffx_top_eco2``, and four broken gap computations that it catches
+       (``make check-times-broken``)
+   * - 18
+     - A 64-way read placed between the slot state and the export takes all
+       2,560 arrival bits across the strip.
+     - medium
+     - The read and its register sit in the slot state, each bit's read at
+       its arrival flops, and only the 40 registered bits travel east.
+     - r17: the edit's global routes with no overflow, the picture with the
+       change's cells marked, 3,209 nets routed again
+   * - 19
+     - Nothing clocks the new flops, and 40 to 80 new sinks on gated leaf
+       nets break the kit's 60 ps clock slew.
+     - medium
+     - The edit stage hangs each group of 10 flops on a clock buffer of
+       its own, on an ungated leaf whose slew at SS is at most 40 ps, and
+       the ``[frozen]`` clock tree lists the 40 flops and 4 buffers as its
+       exceptions.
+     - sign-off ``clocks`` and ``frozen`` of ``ffx_top_eco2``; the clock
+       slew report of ``5_route`` (at most 52.7 ps at SS)
+   * - 20
+     - A configuration derived as the kit ECO's was would point ``synth`` at
+       the frozen synthesis and ``design`` at the released design file, so
+       equivalence fails and the bench and mutants judge revision 1.
+     - medium
+     - The patched copy is synthesized on the updated kit for
+       ``files.synth``, and ``designs/ffx_top_eco2.json`` names the patched
+       RTL, bench and model.
+     - sign-off ``equiv``, ``rtl``, ``bench`` and ``mutants`` of
+       ``ffx_top_eco2``
+
+Lesser points of that review, each in the change: ``info_slot`` loads the
+slot state's info register at the end of ``STEP_LEAD``, so the export takes
+``info_time`` straight, with an assertion that it holds through the beat-0
+write (a register enabled at ``STEP_LEAD`` gives each record the T of the
+one before, which is the planted fault ``time_of_previous_record``); the new
+flops join the top's core chains 16 to 19, never chain 20 (scan shift
+through every chain, r17); and the bench reads the ID in every run, so "T at
+zero" alone is not what it leans on.

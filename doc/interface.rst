@@ -245,9 +245,11 @@ In revision 2, T in beat 0 bits 215:176 is the 40-bit TUSER timestamp
 (bits 71:32) of packet count - 1, the last packet that the record counts,
 exactly as it arrived on the channel: no offset, no unit change and no
 rounding. T is the same timestamp that the record's last inter-arrival time
-is taken against, so for packet count n the times of all n packets follow
-from T and the inter-arrival times of beat 1, within their 16 ns units and
-modulo 2^40 ns. A record with packet count 1 has T equal to its only
+is taken against, so software can place the earlier packets back from T by
+the inter-arrival times of beat 1, modulo 2^40 ns. That is approximate: each
+step can lose up to 15 ns to the floor, so the error grows with every step,
+and a saturated inter-arrival time (a gap of 2^20 ns or more) gives no
+earlier time at all. A record with packet count 1 has T equal to its only
 packet's time. Timestamps may take any 40-bit value, and a flow may cross
 the wrap from 2^40 - 1 to 0; T is then simply the timestamp as sent.
 

@@ -16,6 +16,14 @@ records, the entropy finisher, the export queue and the register-ring node.
 Both are closed on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) and carried through
 the late kit update by ECO.
 
+The RTL froze at commit 3606bec, the last change to ``rtl/`` before release
+1.0, and the lock fixed the outlines then. Since then a change to the RTL
+needs a reason in a run record and goes in either under the grade's define
+``FFX_GRADE_1G1`` ("1.1 GHz grade", run r14), which leaves the released
+netlists as they are, or as a patch in ``eco/`` that make applies to a copy
+("Record timestamp ECO", run r17). The released RTL, testbench and model
+stay byte for byte.
+
 The slot-tag scheme follows the address-management FIFO of "A Real-Time
 HMAC-SM3 Acceleration Engine for High-Volume Packets" (section 4.2). A slot
 number is taken from a free list when a flow is admitted, travels with the
@@ -1262,3 +1270,175 @@ Across all levels the grade has 188,966 synthesized cells, against 189,965
 in the released build, since the updated kit's cells are larger but fewer.
 The final flow slack was +53.9 ps in the slice and +45.2 ps in the top at
 SS, and sign-off read +63.2 and +45.2 ps.
+
+Record timestamp ECO
+--------------------
+
+Revision 2 (interface specification, "Revisions") adds T, the time of each
+record's last counted packet, to beat 0 bits 215:176 and changes the ID to
+0x46465802. It is a functional ECO on the signed, routed top of the kit
+update's build (``ffx_top_eco``), so the slices, their views and every old
+cell and wire stay unless the change or its repair needs them. The RTL,
+testbench and model of revision 2 are the patches in ``eco/``. The plan of
+the logic is simple: the slot state already holds each slot's last arrival
+time in 40 flops, and already reads the closing slot's hash, count and
+reason into a register every cycle on ``info_slot``, so the arrival time
+joins that read as ``info_time``, and the export writes it into beat 0. The
+read and its register sit inside the slot state, and only the 40 registered
+bits travel east to the export. A mux placed beside the export would have
+pulled all 2,560 arrival bits across the strip.
+
+The change's cells
+~~~~~~~~~~~~~~~~~~
+
+The ECO's logic is hand-written at the netlist's boundary in
+``flow/eco2/logic`` and synthesized on the updated kit, so no banned cell
+can appear. The flops there have only QN, so each block takes the inverted
+outputs, and the edit stage connects its ports to the routed design's nets
+by name. Equivalence at sign-off compares the result with the synthesis of
+the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Cells
+     - Where
+   * - The 64-way read, one copy of 53 cells for each of the 40 bits, each
+       with its own decode of the slot
+     - 2,120
+     - At that bit's arrival flops
+   * - ``info_time``, 40 scan flops (SDFHx1)
+     - 40
+     - Beside its bit's read
+   * - Clock buffers (BUFx6f), one for each group of 10 flops
+     - 4
+     - Beside the leaf driver that feeds it
+   * - Beat 0 bits 215:176: beat 1's data, or T while ``write_beat1`` is low
+     - 81
+     - Within 10 um of the export queue's data pins
+   * - The ID read: ring output bits 1:0 on a read of 0x0F24
+     - 11
+     - Within 10 um of the ring's output flops
+
+The first attempt used one read of all 40 bits with a shared decode, 1,281
+cells, and placed each cell at the mean of the pins it joins. The decode's
+nets then drew the whole read to the middle of the slot state, and the
+global routes overflowed by 1,168 tracks, up to 171% near (69.5, 351.1) um,
+with 77,932 violations left after detailed routing (run r17). The arrival
+flops stand in one cluster for each bit, about 17 x 15 um, which the
+released hit read already uses. So the read is one copy for each bit, each
+copy starts at the centre of its bit's 64 arrival flops, and nets with more
+than 16 pulling pins (the slot select that all copies share) pull nothing.
+
+The ECO's stages
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+   * - ``eco2_1_edit``
+     - Fillers out. The blocks' cells and the flops are added, the queue's
+       data pins 215:176 and the ring's output flops 1:0 are moved to the
+       new nets, and every new cell is placed by query as above and
+       legalized with every old cell locked. Each group of 10 flops gets a
+       clock buffer on the nearest leaf of the core clock's ungated tree
+       whose slew at SS on the signed wires is at most 40 ps, and each new
+       flop goes into the nearest of the top's core chains 16 to 19, ahead of
+       that chain's nearest flop.
+   * - ``eco2_2_repair``
+     - Repair of slew, capacitance, setup (20 ps margin) and hold (16 ps)
+       on the global routes, as the kit update's ECO does, but only the
+       change's cells may be sized and only nets that touch them buffered.
+       Every change is logged by class.
+   * - ``eco2_3_route``
+     - Detailed routing of the nets whose pins changed
+   * - ``5_route``
+     - The last repairs on extracted wires, with every change logged
+   * - ``6_1_fill`` onwards
+     - The top's own fill and final stages
+
+The global routes' estimate reads the signed paths up to 30 ps worse than
+the extraction that signed them (``scan_en`` into the ring's flops, for
+one), and an unrestricted repair there resized some 2,800 old cells after
+them. On extracted wires the top keeps its margin, and that repair had
+nothing to do. Each global route session ends with a congestion report.
+The edit's routes have no overflow, and the repair's buffers leave 5 gcell
+edges one track over the router's adjusted capacity, each with free
+tracks; the stages allow 8 such tracks, and detailed routing left no
+violation.
+
+Size, region and timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's budget holds 3,000 added cells, 100 removed, 500 resized and 500
+moved, and 6,000 nets routed again, a tenth of the top's 59,000.
+``scripts/check_eco2.py`` measures them against the signed kit update's top
+(run r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Revision 2
+   * - Cells added
+     - 3,000
+     - 2,405 (2,230 of the change, 4 clock buffers and 171 of its repair)
+   * - Cells removed, resized
+     - 100, 500
+     - 0, 0
+   * - Cells moved
+     - 500
+     - 65, each by a repair step that the stages log
+   * - Nets routed again
+     - 6,000
+     - 3,209, and 2,405 new nets
+
+The change stands in the slot state's region: the middle 80% of the arrival
+flops' spread, x 31.9 to 87.5 um and y 339.7 to 368.3 um, and its read
+copies at their bits' clusters. The paths of the change at SS on the flow's
+extraction after the routed repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS
+     - Hold at FF
+   * - ``u_export.slot`` through its buffer tree and a copy's decode and
+       read into ``info_time``
+     - +126.7 ps
+     - +36.5 ps
+   * - An arrival flop through a read into ``info_time``
+     - +551.4 ps
+     - 
+   * - ``info_time`` east to the queue's data pins (one buffer on about
+       150 um)
+     - +383.2 ps
+     - 
+   * - The queue's data pins 215:176, any start (``write_beat1``'s select
+       net is the worst)
+     - +76.1 ps
+     - +24.9 ps
+   * - The ID read into the ring's output flops (10 ns)
+     - +4,592.6 ps
+     - +40.0 ps
+
+The four new clock nets read 37.5 to 52.7 ps of slew at SS on extracted
+wires, and the leaves that feed them 28.3 to 36.8 ps, under the kit's
+60 ps. A first try placed each buffer at its group of flops, which stretched
+its leaf's wire and doubled the leaf's slew (37.6 to 83.1 ps), and a
+second, with groups of 20 flops and only the slot state's own leaves, left
+94 to 110 ps on the new nets. The top's flow slack after the ECO is +37.2 ps
+at SS and +10.6 ps of hold at FF, against +41.4 and +11.3 ps before it.
+
+The layout stages time on the router's extraction, which leaves out the
+vias' resistance: with the cut layers' resistance set in the technology, its
+SPEF of the signed top was byte for byte the same, and its LEF resistance
+option took the metals' resistance from the technology rather than the
+extraction rules. Summed over the signed top's 57,000 nets, that extraction
+gives 17.18 MΩ against 17.46 MΩ in the hand-off SPEF with the vias (1.8%
+less), so the routed repair's 5 ps margin stands in for the vias.
