@@ -43,9 +43,28 @@ back, so that packets past the window are skipped while the closing record
 is on its way, and ends with flows whose steps sit at the edges of the
 inter-arrival field (1 ns across the wrap, just under and exactly 65535
 units, a step back). The collide test looks the closed flow up on a second
-channel in the same frame as its window-closing packet. The runs are the
-same twelve, and they take about as long as before (17 s together in the
-sign-off's simulator).
+channel in the same frame as its window-closing packet.
+
+Two cases came later, again without the RTL patch, and the specification
+decides every expected value in them. In this design, whether a race meets
+the idle close in the lookup's own cycle, where the hit wins, or one or two
+cycles after it, where the packet is skipped as closing, depends only on
+the channel and the slot. The scanner test therefore adds three
+searches that put the hit, the window-closing hit and the new flow in slots
+that give each of the three meetings. The idle test ends with a slot taken
+again as its record leaves. Fifteen flows hold the other slots of slice 1
+with TIMEOUT 0, and with WINDOW 1 a second new flow follows each closing
+flow at a gap that moves across the exit of the first flow's record in
+steps of 2 cycles. Until that record has left, the slot may or may not be
+back, so the model keeps both outcomes of such a lookup, and T is checked
+exactly on every record that leaves. At a core reset and at the end the
+model also checks that every such flow that stayed untracked found all 16
+slots held by flows that surely had them.
+
+The runs are the same twelve. The scanner run now takes 104,320 cycles, so
+the default watchdog is 200 us. All twelve take about 19 s together in the
+sign-off's simulator, against 12 s for the first version of the patches on
+the same machine.
 
 RTL
 ---

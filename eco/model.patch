@@ -9,7 +9,32 @@
  
    // classes a flow-table way can be in
    localparam int CLASS_INVALID = 1;
-@@ -452,6 +452,7 @@
+@@ -83,6 +83,8 @@
+     bit lost;
+     int slot;
+     record outcomes [$];
++    // the flows that held a slot of the slice when this one may have found none free
++    flow slot_holders [$];
+   endclass
+ 
+   class entry;
+@@ -141,6 +143,7 @@
+     string problems [$];
+     flow flows [$];
+     flow open_flows [$];
++    flow slot_races [$];
+     entry table_ways [SETS][2];
+     bit forked_set [SETS];
+     buffered untracked_buffer [$];
+@@ -325,6 +328,7 @@
+     // The counters live in the core domain and restart from 0.
+     function void core_reset(longint release_time);
+       advance(release_time);
++      check_slot_races();
+       foreach (flows[index]) begin
+         if (!flows[index].observed)
+           flows[index].lost = 1;
+@@ -452,6 +456,7 @@
        result.beat[0][87:64] = bytes;
        result.beat[0][131:96] = sum;
        result.beat[0][175:160] = entropy(bytes, sum);
@@ -17,7 +42,7 @@
        for (int packet = 0; packet < source.packets; packet++) begin
          result.beat[1][16*packet +: 16] = source.wire_length[packet];
          result.beat[1][128 + 16*packet +: 16] = source.gap[packet];
-@@ -464,17 +465,13 @@
+@@ -464,17 +469,13 @@
      function void add_packet(flow target, snippet packet);
        int index = target.packets;
        logic [39:0] arrival = packet.arrival();
@@ -38,7 +63,78 @@
        end
        target.last_arrival = arrival;
        for (int beat = 0; beat < packet.beats() && beat < MAX_BEATS; beat++) begin
-@@ -835,9 +832,33 @@
+@@ -637,6 +638,13 @@
+         problem($sformatf("hash %0h misses in a set whose state was left open by a race", hash));
+         return;
+       end
++      foreach (slot_races[index]) begin
++        if (!slot_races[index].observed && int'(slot_races[index].hash[7:0]) == set_index) begin
++          problem($sformatf("hash %0h misses in a set whose way of flow %0h may be untracked",
++                            hash, slot_races[index].hash));
++          return;
++        end
++      end
+ 
+       // replacement over every class the ways may be in
+       classes[0] = way_classes(table_ways[set_index][0]);
+@@ -730,6 +738,8 @@
+       entry target = table_ways[set_index][chosen];
+       entry other = table_ways[set_index][1 - chosen];
+       flow added;
++      bit slot_race = 0;
++      flow holders [$];
+ 
+       // either way may be replaced, so the one left keeps both old tags
+       if (either) begin
+@@ -752,20 +762,25 @@
+         other.vague_until = timeout_rounds() == 0 ? -1 : now + late_gap();
+       end
+ 
+-      // slot
++      // Slot. While a closed flow's record is on its way, its slot may be back or not, so the
++      // flow is kept as optional, with the flows that held a slot.
+       if (slots_held(packet.channel) >= SLICE_SLOTS) begin
+         if (slots_live(packet.channel) < SLICE_SLOTS) begin
+-          problem($sformatf("slice %0d may or may not have a free slot for hash %0h",
+-                            packet.channel, hash));
++          slot_race = 1;
++          foreach (flows[index]) begin
++            if (flows[index].channel == packet.channel && !flows[index].observed
++                && !flows[index].lost)
++              holders.push_back(flows[index]);
++          end
++        end else begin
++          target.vague = 0;
++          target.state = ENTRY_UNTRACKED;
++          target.tag = hash[31:8];
++          target.owner = null;
++          target.seen = now;
++          untracked_count[packet.channel]++;
+           return;
+         end
+-        target.vague = 0;
+-        target.state = ENTRY_UNTRACKED;
+-        target.tag = hash[31:8];
+-        target.owner = null;
+-        target.seen = now;
+-        untracked_count[packet.channel]++;
+-        return;
+       end
+ 
+       added = new();
+@@ -773,7 +788,10 @@
+       added.hash = hash;
+       added.start = packet.start;
+       added.slot = -1;
+-      added.optional = optional;
++      added.optional = optional || slot_race;
++      added.slot_holders = holders;
++      if (slot_race)
++        slot_races.push_back(added);
+       flows.push_back(added);
+       open_flows.push_back(added);
+       add_packet(added, packet);
+@@ -835,9 +853,33 @@
  
      static function string record_text(logic [255:0] beat0, logic [255:0] beat1);
        return $sformatf(
@@ -74,7 +170,7 @@
      endfunction
  
      // Takes one record seen at the export and returns what is wrong with it.
-@@ -885,9 +906,12 @@
+@@ -885,9 +927,12 @@
          return {"unexpected record: ", record_text(beat0, beat1)};
        if (matched == null) begin
          message = {"record differs: seen ", record_text(beat0, beat1)};
@@ -90,3 +186,34 @@
          if (candidate.outcomes.size() == 0)
            message = {message, "; the flow is still open in the model"};
          return message;
+@@ -949,8 +994,30 @@
+       return count;
+     endfunction
+ 
++    // A flow that may have found no free slot and left no record was untracked. That needs
++    // every slot of the slice held at its lookup by a flow that had one for sure, either one
++    // whose record was seen or one that the model was sure to track. Unseen records count as
++    // never sent, so this runs once they have drained: at a core reset and at the end.
++    function void check_slot_races();
++      foreach (slot_races[index]) begin
++        flow raced = slot_races[index];
++        int held = 0;
++        if (raced.observed)
++          continue;
++        foreach (raced.slot_holders[holder]) begin
++          if (raced.slot_holders[holder].observed || !raced.slot_holders[holder].optional)
++            held++;
++        end
++        if (held < SLICE_SLOTS)
++          problem($sformatf("flow %0h of channel %0d was not tracked, with %0d slots held",
++                            raced.hash, raced.channel, held));
++      end
++      slot_races.delete();
++    endfunction
++
+     function void finish(longint time_now);
+       advance(time_now);
++      check_slot_races();
+       foreach (flows[index]) begin
+         flow known = flows[index];
+         if (known.observed || known.lost || known.optional)

@@ -143,7 +143,87 @@
      check_counters();
    endtask
  
-@@ -1156,9 +1213,16 @@
+@@ -1008,6 +1065,8 @@
+     // A slot freed before its done rewrite and taken again at once. Its steps start with core
+     // resets, which clear the counters, so it comes after their check.
+     slot_reuse();
++    slot_return();
++    check_counters();
+   endtask
+ 
+   // Waits for the first record of a flow and gives its cycle, or fails after the limit.
+@@ -1100,6 +1159,70 @@
+       reuse_step(calibrated - lead, delay);
+   endtask
+ 
++  // A slot taken again as its record leaves. It starts with a core reset, so that fifteen
++  // flows surely hold the other slots of slice 1, and TIMEOUT 0 keeps them. With WINDOW 1 each
++  // closing flow takes the last slot and closes at once, and a second new flow follows it at a
++  // gap that moves in steps of 2 cycles over the cycle in which the first one's record leaves.
++  // Until then the second flow may find no free slot and stay untracked, and once the record
++  // has left it must be tracked. Either way the first record's T is its own packet's time.
++  task automatic slot_return();
++    localparam int CHANNEL = 1;
++    localparam int STEPS = 28;
++    logic [31:0] holders [SLICE_SLOTS - 1];
++    logic [31:0] second [STEPS];
++    logic [31:0] lone = new_hash(take_set());
++    longint start;
++    longint seen;
++    longint delay;
++    longint period;
++    int tracked = 0;
++    core_reset_pulse(RESET_MIN_NS, 1'b1);
++    wait_core_ready();
++    wait_cycles(model.resend_late);
++    send(CHANNEL, make_snippet(CHANNEL, new_hash(take_set()), 40'd16, 8));
++    configure(REG_TIMEOUT, 32'd0);
++    configure(REG_WINDOW, 32'd8);
++    settle();
++    foreach (holders[index]) begin
++      holders[index] = new_hash(take_set());
++      send(CHANNEL, make_snippet(CHANNEL, holders[index], 40'd16, 8));
++    end
++    wait_channels_idle();
++    configure(REG_WINDOW, 32'd1);
++    settle();
++
++    // when the record of a closing flow leaves, with no second flow
++    start = cycle + 8;
++    send_at(CHANNEL, make_snippet(CHANNEL, lone, 40'd16, 8), start);
++    wait_record(lone, 1000, seen);
++    delay = seen - start;
++    period = 2 * delay + 64;
++    wait_cycles(64);
++
++    // second flows from 40 cycles before the record to 14 cycles after it
++    start = cycle + 16;
++    foreach (second[step]) begin
++      longint closing_at = start + period * longint'(step);
++      longint gap = delay - 40 + 2 * longint'(step);
++      second[step] = new_hash(take_set());
++      send_at(CHANNEL, make_snippet(CHANNEL, new_hash(take_set()), 40'd16, 8), closing_at);
++      send_at(CHANNEL, make_snippet(CHANNEL, second[step], 40'd16, 8), closing_at + gap);
++    end
++    wait_channels_idle();
++    wait_cycles(period);
++
++    // the holders close with WINDOW 2
++    configure(REG_WINDOW, 32'd2);
++    settle();
++    foreach (holders[index])
++      send(CHANNEL, make_snippet(CHANNEL, holders[index], 40'd176, 8));
++    drain(2000);
++    foreach (second[step])
++      tracked += record_cycle.exists(second[step]);
++    $display("slot return: record %0d cycles after its packet, %0d of %0d second flows tracked",
++             delay, tracked, STEPS);
++  endtask
++
+   task automatic test_collide();
+     configure(REG_TIMEOUT, 32'd8);
+     settle();
+@@ -1156,9 +1279,16 @@
          wait_cycles(12);
        end
        wait_cycles(50);
@@ -161,3 +241,118 @@
        wait_cycles(60);
        send(1, make_snippet(1, hash, 40'd8000, 8));
        drain(1000);
+@@ -1187,9 +1317,9 @@
+ 
+   // One step of the scanner sweep. It starts with a core reset, so that the scanner and the
+   // slots are the same in every step. Each offset counts from the last packet before the race.
+-  // The cases run on channels rotated by shift, behind a number of idle flows that take the
+-  // first slots of each case's slice.
+-  task automatic scanner_step(longint offsets [3], int shift, int holders,
++  // The cases run on channels rotated by shift, each behind its own number of idle flows that
++  // take the first slots of its slice.
++  task automatic scanner_step(longint offsets [3], int shift, int holders [3],
+                               output longint delays [3], output bit after [3]);
+     int set_index = take_set();
+     logic [31:0] idle_hash = new_hash(set_index);
+@@ -1199,18 +1329,21 @@
+     logic [31:0] window_hash = new_hash(take_set());
+     int lanes [3];
+     bit racing = offsets[0] >= 0;
+-    longint lead = longint'(SPACING * holders);
++    longint lead = 0;
+     longint start;
+     snippet race;
+-    foreach (lanes[index])
++    foreach (lanes[index]) begin
+       lanes[index] = (index + shift) % CHANNELS;
++      if (longint'(SPACING * holders[index]) > lead)
++        lead = longint'(SPACING * holders[index]);
++    end
+     core_reset_pulse(RESET_MIN_NS, 1'b1);
+     wait_core_ready();
+     start = core_release + model.resend_late + 40 + lead;
+     foreach (lanes[index]) begin
+       send_at(lanes[index], make_snippet(lanes[index], new_hash(take_set()), 40'd16, 8),
+               start - 40 - lead);
+-      for (int holder = 0; holder < holders; holder++)
++      for (int holder = 0; holder < holders[index]; holder++)
+         send_at(lanes[index], make_snippet(lanes[index], new_hash(take_set()), 40'd16, 8),
+                 start - lead - 24 + longint'(SPACING * holder));
+     end
+@@ -1266,8 +1399,10 @@
+   endtask
+ 
+   // Races against the idle close. A search finds, for each case, the first offset at which the
+-  // race comes after the close, and the race then moves over that point one cycle at a time.
+-  task automatic scanner_search(int shift, int holders);
++  // race comes after the close, and the race then moves over that point one cycle at a time,
++  // from first_step to last_step.
++  task automatic scanner_search(int shift, int holders [3], int first_step = -4,
++                                int last_step = 7);
+     string cases [3] = '{"new flow in the closed way", "hit", "window-closing hit"};
+     longint offsets [3];
+     longint delays [3];
+@@ -1279,8 +1414,8 @@
+     offsets = '{-1, -1, -1};
+     scanner_step(offsets, shift, holders, calibrated, after);
+     foreach (calibrated[index]) begin
+-      $display("%s on channel %0d: idle record %0d cycles after the last packet", cases[index],
+-               (index + shift) % CHANNELS, calibrated[index]);
++      $display("%s on channel %0d slot %0d: idle record %0d cycles after the last packet",
++               cases[index], (index + shift) % CHANNELS, holders[index], calibrated[index]);
+       early[index] = 0;
+       late[index] = calibrated[index] + 8;
+     end
+@@ -1297,7 +1432,7 @@
+           early[index] = offsets[index];
+       end
+     end
+-    for (int step = -4; step <= 7; step++) begin
++    for (int step = first_step; step <= last_step; step++) begin
+       foreach (offsets[index])
+         offsets[index] = late[index] + longint'(step);
+       scanner_step(offsets, shift, holders, delays, after);
+@@ -1305,17 +1440,30 @@
+         after_count[index] += after[index];
+     end
+     foreach (cases[index])
+-      $display("%s: first race after the close at %0d cycles, 12 steps from %0d, %0d after",
+-               cases[index], late[index], late[index] - 4, after_count[index]);
++      $display("%s: first race after the close at %0d cycles, %0d steps from %0d, %0d after",
++               cases[index], late[index], last_step - first_step + 1, late[index] + first_step,
++               after_count[index]);
+   endtask
+ 
+   // The second search puts the hit case on channel 0 and every case behind six idle flows.
++  //
++  // The design decides the lookups of channel c at cycle 2c + 4 of the table's eight-cycle
++  // frame, and its scanner visits slot s of slice c at cycle 16c + s + 1 of the round. The
++  // slot alone then sets whether a race meets the close in its own cycle, where the hit wins,
++  // or one or two cycles after it, where the flow is skipped as closing. The last three
++  // searches put the hit on channel 0 in slots 3, 1 and 2, the window-closing hit on channel 1
++  // in slots 3, 5 and 4 and the new flow on channel 3 in slots 1, 7 and 0, which gives each
++  // of the three meetings for every case. They only need the steps on either side of the
++  // first race after the close.
+   task automatic test_scanner();
+     configure(REG_TIMEOUT, 32'd4);
+     configure(REG_WINDOW, 32'd3);
+     settle();
+-    scanner_search(0, 0);
+-    scanner_search(3, 6);
++    scanner_search(0, '{0, 0, 0});
++    scanner_search(3, '{6, 6, 6});
++    scanner_search(3, '{1, 3, 3}, -2, 1);
++    scanner_search(3, '{7, 1, 5}, -2, 1);
++    scanner_search(3, '{0, 2, 4}, -2, 1);
+     drain(2000);
+     check_counters();
+   endtask
+@@ -1966,7 +2114,7 @@
+   endtask
+ 
+   // watchdog
+-  longint watchdog_ns = 100_000;
++  longint watchdog_ns = 200_000;
+   int seed = 1;
+ 
+   initial begin
