@@ -120,6 +120,23 @@ def eco2_tests():
         'name = "time_of_previous_record"',
         'build = "make eco2-sources && patch -d build/eco2/src -p1 -s < tests/faults/eco2_time_of_previous_record.patch"',
         'fails = "bench"',
+        "",
+        "# Faults of the change review: a lookup that meets an idle close, and a",
+        "# slot taken again before its record's beat 0",
+        "[[fault]]",
+        'name = "time_loaded_on_raced_skip"',
+        'build = "make eco2-sources && patch -d build/eco2/src -p1 -s < tests/faults/eco2_time_loaded_on_raced_skip.patch"',
+        'fails = "bench"',
+        "",
+        "[[fault]]",
+        'name = "time_not_loaded_on_winning_hit"',
+        'build = "make eco2-sources && patch -d build/eco2/src -p1 -s < tests/faults/eco2_time_not_loaded_on_winning_hit.patch"',
+        'fails = "bench"',
+        "",
+        "[[fault]]",
+        'name = "slot_freed_before_beat0"',
+        'build = "make eco2-sources && patch -d build/eco2/src -p1 -s < tests/faults/eco2_slot_freed_before_beat0.patch"',
+        'fails = "bench"',
     ]
 
 
