@@ -386,6 +386,51 @@ Their cases are E1 onwards. Runs are named as in the runs table (``r17``).
        RTL, bench and model.
      - sign-off ``equiv``, ``rtl``, ``bench`` and ``mutants`` of
        ``ffx_top_eco2``
+   * - E1
+     - No run made a lookup meet an idle close in the cycles that matter.
+       Each channel decides its lookups at one phase of the 8-cycle frame
+       and the scanner visits slot s at cycle s+1 of its round, so the
+       outcome depends on the slot number alone, and the scanner test's
+       race flows stood only in slots 0 and 6. A skipped race packet that
+       loads T, and a winning hit that does not, passed every run.
+     - medium
+     - The scanner run puts its race flows on slots of every phase class,
+       so that a hit wins in the same cycle as the close and packets are
+       skipped one and two cycles after it.
+     - faults ``time_loaded_on_raced_skip`` and
+       ``time_not_loaded_on_winning_hit`` of ``ffx_top_eco2`` (the scanner
+       run fails on each)
+   * - E2
+     - No run took a slot again before its record had left, because the
+       model flagged such a lookup as open, yet T is right only because the
+       export frees the slot after the beat-0 write. A slot freed at the
+       beat-1 write passed every run.
+     - medium
+     - The idle run ends with a slice full but for one slot whose record is
+       on its way, and new flows at gaps across the record's exit. The model
+       keeps such a flow as a slot race and checks every record exactly.
+     - fault ``slot_freed_before_beat0`` (the idle run fails on it)
+   * - E3
+     - The top's assertion compared bits 215:176 with the arrival flops
+       that feed T, so a wrong load of those flops went unseen.
+     - low
+     - The assertion compares them with a shadow of each slot's last
+       counted time.
+     - the same faults, which also fire the assertion where the runs reach
+       them
+   * - E4
+     - The specification said that all packet times follow from T within
+       16 ns, but each step can lose up to 15 ns and a saturated gap loses
+       the rest.
+     - low
+     - Reworded ("Last packet time")
+     - none
+   * - E5
+     - The reasoning for an unregistered ``info_time`` left out that the
+       slot is freed only after the beat-0 write.
+     - low
+     - Stated in ``eco/README.rst``
+     - E2
 
 Lesser points of that review, each in the change: ``info_slot`` loads the
 slot state's info register at the end of ``STEP_LEAD``, so the export takes
@@ -395,3 +440,11 @@ one before, which is the planted fault ``time_of_previous_record``); the new
 flops join the top's core chains 16 to 19, never chain 20 (scan shift
 through every chain, r17); and the bench reads the ID in every run, so "T at
 zero" alone is not what it leans on.
+
+The change reviewer found no case where revision 2 gives a value that the
+specification forbids. They ran the twelve runs on the patched RTL and the
+ECO's final netlist at gate level, checked the three logic blocks against
+the RTL's functions on every slot and every ring address and transfer kind,
+and ran the scan shift on the ECO's netlist. They did not run the sign-off
+command, the four-state run or any timed simulation. Their own benches are
+not part of the repository; the extended runs and the planted faults are.

@@ -1441,4 +1441,6 @@ SPEF of the signed top was byte for byte the same, and its LEF resistance
 option took the metals' resistance from the technology rather than the
 extraction rules. Summed over the signed top's 57,000 nets, that extraction
 gives 17.18 MΩ against 17.46 MΩ in the hand-off SPEF with the vias (1.8%
-less), so the routed repair's 5 ps margin stands in for the vias.
+less). On the hand-off SPEF, which equals the sign-off command's extraction,
+the top's worst setup path reads 7.4 ps less than in the flow (+29.8 ps),
+the change's paths 13 to 29 ps more, and hold at most 2 ps less (run r17).
