@@ -5,8 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The top's function runs take the longest, so they run beside the other
-# steps, and the two share the machine's threads. The grade's function runs
-# go beside its builds in the same way.
+# steps, and the two share the machine's threads. The grade's and revision
+# 2's function runs go beside the builds in the same way.
 top_jobs="${CI_TOP_JOBS:-9}"
 jobs="${CI_JOBS:-6}"
 grade_jobs="${CI_GRADE_JOBS:-4}"
@@ -100,10 +100,13 @@ step top_eco2_synthesis make THREADS="$jobs" synth-eco2
         --out build/signoff/ci_slice_1g1_function
     run_step top_1g1_function signoff run signoff/ffx_top_1g1.toml --only lock,design,bench -j "$grade_jobs" \
         --out build/signoff/ci_top_1g1_function
-    run_step top_eco2_function signoff run signoff/ffx_top_eco2.toml --only lock,design,bench -j "$grade_jobs" \
-        --out build/signoff/ci_top_eco2_function
 } &
 grade_function=$!
+
+# Revision 2's function on the patched copy, and its early checks
+run_step top_eco2_function signoff run signoff/ffx_top_eco2.toml --only lock,design,bench -j "$grade_jobs" \
+    --out build/signoff/ci_top_eco2_function &
+eco2_function=$!
 step top_eco2_early signoff run signoff/ffx_top_eco2.toml --early build/ffx_top_eco2/1_synth.v -j "$jobs" \
     --out build/signoff/ci_top_eco2_early
 step top_1g1_synthesis make THREADS="$jobs" synth-top-1g1
@@ -123,6 +126,7 @@ report_step top_function
 wait "$grade_function"
 report_step slice_1g1_function
 report_step top_1g1_function
+wait "$eco2_function"
 report_step top_eco2_function
 
 # Listed misses: each must still fail and stand in signoff/pending under its
