@@ -83,3 +83,17 @@ ffx_top_eco,setup_slack_ns,0.108528
 ffx_top_eco,synth_cells,35099
 ffx_top_eco,timed_endpoints,51716
 ffx_top_eco,wire_length_um,442155
+ffx_top_eco2,bench_beats_per_kcycle,1000
+ffx_top_eco2,cell_area_um2,9007.03
+ffx_top_eco2,core_area_um2,113549
+ffx_top_eco2,die_area_um2,115050
+ffx_top_eco2,excepted_endpoints,828
+ffx_top_eco2,exceptions,7
+ffx_top_eco2,hold_slack_ns,0.008058
+ffx_top_eco2,max_delays_ns,1
+ffx_top_eco2,period_ns,1
+ffx_top_eco2,power_mw,322.864
+ffx_top_eco2,setup_slack_ns,0.089924
+ffx_top_eco2,synth_cells,31485
+ffx_top_eco2,timed_endpoints,51876
+ffx_top_eco2,wire_length_um,482038
