@@ -15,11 +15,13 @@ Each level is handed over as one set of views in the frozen build and one
 after the late kit update, written from the level's final database, and the
 top once more in revision 2 (``ffx_top_eco2``, "Record timestamp ECO
 (revision 2)" below).
-``make views`` builds all four sets under ``build/views/``, one folder for
-each: ``ffx_slice``, ``ffx_top``, ``ffx_slice_eco`` and ``ffx_top_eco``. The
+``make views`` builds every set under ``build/views/``, one folder for
+each: ``ffx_slice``, ``ffx_top``, ``ffx_slice_eco`` and ``ffx_top_eco``, the
+grade's ``ffx_slice_1g1`` and ``ffx_top_1g1``, and ``ffx_top_eco2``. The
 views are built, never committed, and every file in a folder is named after
 its design (``ffx_slice`` or ``ffx_top``). After the kit update only the
-``_eco`` sets are current.
+``_eco`` sets are current, and revision 2's top takes the ``ffx_slice_eco``
+slice.
 
 .. list-table::
    :header-rows: 1
@@ -716,6 +718,14 @@ Release 1.1 (run record "r15: release 1.1") rebuilt all six configurations
 from a clean checkout, byte for byte as signed, and signed each off at the
 release bars, with the figures above.
 
+Revision 2's top (run record "r17: the record timestamp ECO") signs off at
+the sign-off command's default bars on the kit update's outline, pins and
+macro places: +89.9 ps of setup at SS and +8.1 ps of hold at FF, with IR
+drop of 1.35%, and flat timing across the hierarchy keeps +16.0 ps and
++7.9 ps. It is not in a release yet; release 1.2 will judge it at the
+release bars.
+
 After the kit update the views to use are the ``_eco`` sets in
-``build/views``, and the ``_1g1`` sets for the 1.1 GHz grade. Figures through the register files and SRAMs rest on their
+``build/views``, the ``_1g1`` sets for the 1.1 GHz grade, and
+``ffx_top_eco2`` for revision 2's top. Figures through the register files and SRAMs rest on their
 typical-only views and are estimates.

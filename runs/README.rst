@@ -307,3 +307,16 @@ register files' typical-only timing view are estimates.
      - unchanged
      - unchanged
      - ``r16_stored_sums.rst``
+   * - r17
+     - ``ffx_top_eco2``, the record timestamp ECO on ``ffx_top_eco``
+     - first pass stopped at detailed route (77,932 violations); with the
+       fixes GDS, full sign-off (PASS, 31 checks)
+     - +0.037 (flow), +0.090 (sign-off), +0.016 (flat)
+     - 0
+     - +0.011 (flow), +0.008 (sign-off and flat)
+     - 1,168 tracks in the first pass, then 0 after the edit and 5 after
+       the repair (tracks over the adjusted capacity)
+     - 0
+     - 57,803 placed, 2,405 added by the ECO
+     - 268.2 x 429.0 die, as signed
+     - ``r17_record_timestamp_eco.rst``
