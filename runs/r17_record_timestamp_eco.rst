@@ -248,5 +248,10 @@ released RTL. It is an extra bench of ``ffx_top``, ``ffx_top_eco``,
 ``ffx_top_1g1`` and, with ``+revision=2``, ``ffx_top_eco2``; CI runs it in
 the function checks of ``ffx_top``, ``ffx_top_1g1`` and ``ffx_top_eco2``.
 
-Not run: the sign-off command at its release bars on ``ffx_top_eco2``, and
-``make signoff`` of all seven configurations; both belong to release 1.2.
+A run at the release bars (``--release -j 12``, commit fb9fdaa) was
+started at the end of the session and stopped before its faults and record
+checks: all 30 checks that it reached passed (antenna and rebuilt not
+applicable), bench, coverage and mutants among them, which at these bars
+count the design's own bench alone. Not run: the whole of
+that check list at the release bars, and ``make signoff`` of all seven
+configurations; both belong to release 1.2.
