@@ -722,8 +722,9 @@ Revision 2's top (run record "r17: the record timestamp ECO") signs off at
 the sign-off command's default bars on the kit update's outline, pins and
 macro places: +89.9 ps of setup at SS and +8.1 ps of hold at FF, with IR
 drop of 1.35%, and flat timing across the hierarchy keeps +16.0 ps and
-+7.9 ps. It is not in a release yet; release 1.2 will judge it at the
-release bars.
++7.9 ps. Release 1.2 (run record "r18: release 1.2") rebuilt it and the
+six released configurations from a clean checkout, byte for byte as
+signed, and signed all seven off at the release bars.
 
 After the kit update the views to use are the ``_eco`` sets in
 ``build/views``, the ``_1g1`` sets for the 1.1 GHz grade, and

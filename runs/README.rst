@@ -320,3 +320,17 @@ register files' typical-only timing view are estimates.
      - 57,803 placed, 2,405 added by the ECO
      - 268.2 x 429.0 die, as signed
      - ``r17_record_timestamp_eco.rst``
+   * - r18
+     - all seven configurations, release 1.2
+     - ``make signoff`` from a clean checkout at commit 3b86e26: every
+       level rebuilt and signed off at the release bars (7 of 7 PASS, 55
+       steps)
+     - as signed (``ffx_top_eco2`` +0.090, ``ffx_top_1g1`` +0.045 at
+       909 ps)
+     - 0
+     - as signed (+0.006 to +0.008)
+     - as signed
+     - 0
+     - as signed, 282 files byte for byte
+     - as signed
+     - ``r18_release_1_2.rst``
