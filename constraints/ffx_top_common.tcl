@@ -92,9 +92,10 @@ if {![info exists core_cycle]} {
 }
 
 # Crossings between ring and core
-# Configuration and counters cross by a toggle handshake through two-stage
-# synchronizers, and the data stays still for the whole handshake. The wire
-# and logic of each crossing are bounded to one core cycle.
+# Configuration and counters cross by four-phase request and acknowledge
+# handshakes through two-stage synchronizers, and the data stays still for
+# the whole handshake. The wire and logic of each crossing are bounded to one
+# core cycle.
 set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # In the layout flow scan_en is free, and its paths into the ring domain

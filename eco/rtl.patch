@@ -24,7 +24,7 @@
    end
  
    assign beat1 = {rd_iat & kept_high, iat_low, 16'd0, rd_wlen & kept_high, wlen_low};
-@@ -435,6 +438,20 @@
+@@ -440,6 +443,20 @@
        ram_last <= read_address[0];
    end
  

@@ -94,21 +94,26 @@ module ffx_count
   // Mark the pin register stale once its beat has moved into the skid register, because
   // the register only reloads when sn_tready is high again. sn_tready rises as soon as
   // the pin register is empty, even with the skid register full, to avoid losing a cycle
-  // when a held beat leaves.
+  // when a held beat leaves. sn_tready falls with the reset at once, so that no beat is
+  // taken while the slice is in reset.
+  logic sn_tready_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pin_stale <= 1'b1;
       skid_valid <= 1'b0;
-      sn_tready <= 1'b0;
+      sn_tready_q <= 1'b0;
     end else begin
       if (sn_tready)
         pin_stale <= 1'b0;
       else if (skid_valid && take)
         pin_stale <= 1'b1;
       skid_valid <= skid_valid_next;
-      sn_tready <= !skid_valid_next || (!sn_tready && !pin_held);
+      sn_tready_q <= !skid_valid_next || (!sn_tready && !pin_held);
     end
   end
+
+  assign sn_tready = sn_tready_q && !reset;
 
   assign pin_valid = pin_valid_raw && !pin_stale;
 

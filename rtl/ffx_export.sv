@@ -417,18 +417,23 @@ module ffx_export (
   end
 
   // Output and read data flags
+  // The reset clears ex_tvalid at once, so that no beat leaves while the export is in reset.
+  logic ex_tvalid_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      ex_tvalid <= 1'b0;
+      ex_tvalid_q <= 1'b0;
       ram_full <= 1'b0;
       fresh <= 1'b1;
     end else begin
-      ex_tvalid <= output_load || (ex_tvalid && !ex_tready);
+      ex_tvalid_q <= output_load || (ex_tvalid && !ex_tready);
       ram_full <= read_issue || (ram_full && !ram_load);
       if (table_ready)
         fresh <= 1'b0;
     end
   end
+
+  assign ex_tvalid = ex_tvalid_q && !reset;
 
   always_ff @(posedge clk) begin
     if (read_issue)

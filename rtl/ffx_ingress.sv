@@ -203,14 +203,19 @@ module ffx_ingress (
 
   // Channel ready
   // A first beat needs a free request register, so tready drops ahead of it
-  // while the previous request is still waiting for the lookup.
+  // while the previous request is still waiting for the lookup. The reset clears
+  // tready at once, not at the next edge, so that no beat is taken in reset.
+  logic ch_tready_q;
+
   always_ff @(posedge clk) begin
     if (reset)
-      ch_tready <= 1'b0;
+      ch_tready_q <= 1'b0;
     else
-      ch_tready <= table_ready && (fill_next < ($clog2(DEPTH)+1)'(DEPTH))
-                   && !(at_first_next && lk_valid_next);
+      ch_tready_q <= table_ready && (fill_next < ($clog2(DEPTH)+1)'(DEPTH))
+                     && !(at_first_next && lk_valid_next);
   end
+
+  assign ch_tready = ch_tready_q && !reset;
 
   // Slice output register
   logic output_clk;

@@ -145,19 +145,25 @@ module ffx_ring (
   end
 
   // Ring output
+  // The ring reset clears ring_out_valid at once, so that the next node takes nothing from a
+  // node in reset.
+  logic ring_out_valid_q;
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      ring_out_valid <= 1'b0;
+      ring_out_valid_q <= 1'b0;
       ring_out_write <= 1'b0;
       ring_out_addr <= '0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid_q <= ring_in_valid;
       ring_out_write <= ring_in_write;
       ring_out_addr <= ring_in_addr;
       ring_out_data <= node_read ? read_data : ring_in_data;
     end
   end
+
+  assign ring_out_valid = ring_out_valid_q && !ring_reset;
 
   // Configuration to the core, ring side
   // The whole configuration is sent again after a write, after a ring reset

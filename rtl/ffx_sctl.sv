@@ -1,8 +1,11 @@
-// Snippet control. Commands pass through a pin register into an 8-entry queue, and the
-// sweep reads the queue head, or the pin register itself while the queue is empty, which
-// lets a command be used in the cycle it arrives. Results wait in a 16-entry queue. The
-// acceptance rule spaces first beats and last beats SPACING cycles apart and holds a
-// first beat until its count bank has been released by the sweep.
+// Snippet control. Commands pass through a pin register. Snippet commands go on into an
+// 8-entry queue, and the sweep reads the queue head, or the pin register itself while the
+// queue is empty, which lets a command be used in the cycle it arrives. Idle closes go
+// straight from the pin register to the sweep's idle-close queue, so they never hold a
+// snippet command back. Each snippet command carries the count of idle closes that came
+// before it, which keeps closes and sweeps in command order. Results wait in a 16-entry
+// queue. The acceptance rule spaces first beats and last beats SPACING cycles apart and
+// holds a first beat until its count bank has been released by the sweep.
 module ffx_sctl
   import ffx_pkg::*;
 (
@@ -34,12 +37,16 @@ module ffx_sctl
   output logic               last_allowed,
 
   output logic               head_valid,
-  output logic               head_kind,
   output logic [3:0]         head_slot,
   output logic               head_first,
   output logic               head_close,
   output logic               head_ignore,
+  output logic [4:0]         head_mark,
   input  logic               head_pop,
+
+  output logic               close_push,
+  output logic [3:0]         close_slot,
+  input  logic [4:0]         close_written,
 
   input  logic               result_push,
   input  logic [3:0]         result_slot,
@@ -48,7 +55,7 @@ module ffx_sctl
 );
 
   localparam int COMMAND_DEPTH = 8;
-  localparam int COMMAND_W = 8;
+  localparam int COMMAND_W = 12;
   localparam int RESULT_DEPTH = SLICE_SLOTS;
   localparam int RESULT_W = 4 + SUM_W + BYTES_W;
   localparam int WAIT_BITS = (SPACING > 8) ? 4 : 3;
@@ -57,15 +64,25 @@ module ffx_sctl
   logic                 command_raw_valid;
   logic                 command_seen;
   logic                 command_in_valid;
+  logic                 command_kind;
+  logic [6:0]           command_fields;
+  logic                 snippet_in_valid;
   logic [COMMAND_W-1:0] command_in;
 
   always_ff @(posedge clk) begin
     command_raw_valid <= cmd_valid;
     command_seen <= cmd_ready;
-    command_in <= {cmd_kind, cmd_slot, cmd_first, cmd_close, cmd_ignore};
+    command_kind <= cmd_kind;
+    command_fields <= {cmd_slot, cmd_first, cmd_close, cmd_ignore};
   end
 
   assign command_in_valid = command_raw_valid && command_seen;
+  assign snippet_in_valid = command_in_valid && command_kind == CMD_SNIPPET;
+  assign command_in = {command_fields, close_written};
+
+  // idle closes
+  assign close_push = command_in_valid && command_kind == CMD_IDLE_CLOSE;
+  assign close_slot = command_fields[6:3];
 
   // command queue
   wire  [COMMAND_W-1:0] command_value [COMMAND_DEPTH];
@@ -80,9 +97,9 @@ module ffx_sctl
 
   assign command_bypass = command_count == 4'd0;
   assign head = command_bypass ? command_in : command_value[command_read];
-  assign head_valid = !command_bypass || command_in_valid;
-  assign {head_kind, head_slot, head_first, head_close, head_ignore} = head;
-  assign command_push = command_in_valid && !(command_bypass && head_pop);
+  assign head_valid = !command_bypass || snippet_in_valid;
+  assign {head_slot, head_first, head_close, head_ignore, head_mark} = head;
+  assign command_push = snippet_in_valid && !(command_bypass && head_pop);
   assign command_pop = head_pop && !command_bypass;
   assign command_count_next = command_count + 4'(command_push) - 4'(command_pop);
 
@@ -105,21 +122,27 @@ module ffx_sctl
   end
 
   // cmd_ready leaves room for a command already in the pin register and one more behind it.
+  // It is cleared by the reset at once, not at the next edge, so that no command is taken
+  // while the slice is in reset. res_valid is handled the same way.
+  logic cmd_ready_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       command_read <= '0;
       command_write <= '0;
       command_count <= '0;
-      cmd_ready <= 1'b0;
+      cmd_ready_q <= 1'b0;
     end else begin
       if (command_push)
         command_write <= command_write + 3'd1;
       if (command_pop)
         command_read <= command_read + 3'd1;
       command_count <= command_count_next;
-      cmd_ready <= command_count_next + 4'(cmd_ready) < 4'(COMMAND_DEPTH);
+      cmd_ready_q <= command_count_next + 4'(cmd_ready) < 4'(COMMAND_DEPTH);
     end
   end
+
+  assign cmd_ready = cmd_ready_q && !reset;
 
   // acceptance rule
   logic [WAIT_BITS-1:0] first_wait;
@@ -195,15 +218,17 @@ module ffx_sctl
     {res_slot, res_sum, res_bytes} <= result_value[result_read];
   end
 
+  logic res_valid_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      res_valid <= 1'b0;
+      res_valid_q <= 1'b0;
       result_read <= '0;
       result_write <= '0;
       result_count <= '0;
     end else begin
       if (!res_valid || res_ready)
-        res_valid <= result_count != '0;
+        res_valid_q <= result_count != '0;
       if (result_push)
         result_write <= result_write + 4'd1;
       if (result_load)
@@ -211,6 +236,8 @@ module ffx_sctl
       result_count <= result_count_next;
     end
   end
+
+  assign res_valid = res_valid_q && !reset;
 
   // command deadline check
   logic [10:0] arrival_history;
@@ -227,7 +254,7 @@ module ffx_sctl
       arrival_history <= {arrival_history[9:0], first_arrived};
       if (arrival_history[10])
         late_snippets <= late_snippets + 6'd1;
-      if (command_in_valid && command_in[7] == CMD_SNIPPET)
+      if (snippet_in_valid)
         snippet_commands <= snippet_commands + 6'd1;
     end
   end

@@ -82,12 +82,15 @@ module ffx_slice
 
   // commands and results
   logic               head_valid;
-  logic               head_kind;
   logic [3:0]         head_slot;
   logic               head_first;
   logic               head_close;
   logic               head_ignore;
+  logic [4:0]         head_mark;
   logic               head_pop;
+  logic               close_push;
+  logic [3:0]         close_slot;
+  logic [4:0]         close_written;
   logic               result_push;
   logic [3:0]         result_slot;
   logic [SUM_W-1:0]   result_sum;
@@ -118,12 +121,15 @@ module ffx_slice
     .first_allowed (first_allowed),
     .last_allowed  (last_allowed),
     .head_valid    (head_valid),
-    .head_kind     (head_kind),
     .head_slot     (head_slot),
     .head_first    (head_first),
     .head_close    (head_close),
     .head_ignore   (head_ignore),
+    .head_mark     (head_mark),
     .head_pop      (head_pop),
+    .close_push    (close_push),
+    .close_slot    (close_slot),
+    .close_written (close_written),
     .result_push   (result_push),
     .result_slot   (result_slot),
     .result_sum    (result_sum),
@@ -145,12 +151,15 @@ module ffx_slice
     .reset              (reset),
     .rst_n              (rst_n),
     .head_valid         (head_valid),
-    .head_kind          (head_kind),
     .head_slot          (head_slot),
     .head_first         (head_first),
     .head_close         (head_close),
     .head_ignore        (head_ignore),
+    .head_mark          (head_mark),
     .head_pop           (head_pop),
+    .close_push         (close_push),
+    .close_slot         (close_slot),
+    .close_written      (close_written),
     .count_valid        (count_valid),
     .count_last         (count_last),
     .count_bank         (count_bank),

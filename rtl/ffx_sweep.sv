@@ -1,8 +1,9 @@
-// Merge engine. Commands are served one at a time in order. A counted snippet gets a sweep
-// of SPACING groups, in which each group reads one word from each of its macros, adds the
-// group's frozen counters in the next cycle and writes the sums back in the one after. An ignored
-// snippet only clears its count bank. Idle closes wait in a queue of their own and ride
-// issue slots to the reduction, never a sweep's last group, so they don't hold up the sweeps.
+// Merge engine. Snippet commands are served one at a time in order. A counted snippet gets a
+// sweep of SPACING groups, in which each group reads one word from each of its macros, adds
+// the group's frozen counters in the next cycle and writes the sums back in the one after. An
+// ignored snippet only clears its count bank. Idle closes wait in a queue of their own and
+// ride issue slots to the reduction, never a sweep's last group, so they don't hold up the
+// sweeps. A close leaves that queue only after every snippet command that came before it.
 module ffx_sweep
   import ffx_pkg::*;
 (
@@ -11,12 +12,16 @@ module ffx_sweep
   input  logic                    rst_n,
 
   input  logic                    head_valid,
-  input  logic                    head_kind,
   input  logic [3:0]              head_slot,
   input  logic                    head_first,
   input  logic                    head_close,
   input  logic                    head_ignore,
+  input  logic [4:0]              head_mark,
   output logic                    head_pop,
+
+  input  logic                    close_push,
+  input  logic [3:0]              close_slot,
+  output logic [4:0]              close_written,
 
   input  logic                    count_valid,
   input  logic                    count_last,
@@ -67,35 +72,38 @@ module ffx_sweep
   localparam int IDLE_DEPTH = SLICE_SLOTS;
 
   logic [3:0] idle_slots [IDLE_DEPTH];
-  logic [3:0] idle_read;
-  logic [3:0] idle_write;
+  logic [4:0] idle_read;
+  logic [4:0] idle_write;
   logic [4:0] idle_count;
   logic [4:0] idle_early;
+  logic [4:0] idle_ahead;
   logic [3:0] idle_head;
 
-  assign idle_head = idle_slots[idle_read];
+  assign idle_head = idle_slots[idle_read[3:0]];
+  assign close_written = idle_write;
+
+  // The read and write counts run to 32, twice the queue, so that the distance from the
+  // read count to a waiting snippet command's mark is the number of closes ahead of it.
+  assign idle_ahead = head_valid ? head_mark - idle_read : idle_count;
 
   logic continuing;
-  logic head_snippet;
   logic start;
   logic ignore_now;
   logic ride;
   logic attach;
-  logic idle_pop;
 
   // An idle close that came before the sweep in flight may ride any of its groups but the
   // last. One that came after it must wait for that sweep's result when the sweep closes, and
   // for its stored sums when the sweep merges the same slot. idle_early counts the first kind.
+  // A close that came after the waiting snippet command stays queued until that sweep starts.
   // A sweep starts only when the idle closes ahead of it fit into its groups before the last,
   // so that results leave in command order.
   assign continuing = issue_valid && issue_group != LAST_GROUP;
-  assign head_snippet = head_valid && head_kind == CMD_SNIPPET;
-  assign start = head_snippet && !head_ignore && snippet_ready && !continuing && idle_count < 5'(GROUPS);
-  assign ignore_now = head_snippet && head_ignore && snippet_ready;
+  assign start = head_valid && !head_ignore && snippet_ready && !continuing && idle_ahead < 5'(GROUPS);
+  assign ignore_now = head_valid && head_ignore && snippet_ready;
   assign ride = !continuing || (issue_group != LAST_GROUP - 1'b1 && (idle_early != '0 || (!issue_close && issue_slot != idle_head)));
-  assign attach = idle_count != '0 && ride;
-  assign idle_pop = head_valid && head_kind == CMD_IDLE_CLOSE && idle_count != 5'(IDLE_DEPTH);
-  assign head_pop = start || ignore_now || idle_pop;
+  assign attach = idle_count != '0 && idle_ahead != '0 && ride;
+  assign head_pop = start || ignore_now;
 
   always_comb begin
     take_next = '0;
@@ -131,13 +139,13 @@ module ffx_sweep
         sweep_bank <= !sweep_bank;
       issue_valid <= start || continuing;
       issue_idle <= attach;
-      if (idle_pop)
+      if (close_push)
         idle_write <= idle_write + 1'b1;
       if (attach)
         idle_read <= idle_read + 1'b1;
-      idle_count <= idle_count + 5'(idle_pop) - 5'(attach);
+      idle_count <= idle_count + 5'(close_push) - 5'(attach);
       if (start)
-        idle_early <= idle_count - 5'(attach);
+        idle_early <= idle_ahead - 5'(attach);
       else if (attach && idle_early != '0)
         idle_early <= idle_early - 1'b1;
     end
@@ -150,8 +158,8 @@ module ffx_sweep
     end else begin
       issue_group <= issue_group + 1'b1;
     end
-    if (idle_pop)
-      idle_slots[idle_write] <= head_slot;
+    if (close_push)
+      idle_slots[idle_write[3:0]] <= close_slot;
     issue_idle_slot <= idle_head;
   end
 
@@ -287,6 +295,8 @@ module ffx_sweep
   always @(posedge clk) begin
     if (rst_n && !reset) begin
       merge_deadline: assert (!(write_valid && merged_last_group && merge_due[write_bank]) || merge_age[write_bank] <= 5'(SPACING + 7));
+      idle_overflow: assert (!close_push || idle_count != 5'(IDLE_DEPTH) || attach);
+      idle_order: assert (idle_ahead <= idle_count);
     end
   end
 
