@@ -624,6 +624,7 @@ changes the following.
      - 2 (a pipeline scan flop at each end, each inverting)
 
 The merge, its deadline of S + 7 cycles after a snippet's last beat, the
-acceptance rules, the result order and the throughput of one beat per cycle
-are the same in both. Because an idle close rides the reduction like a merge,
+acceptance rules, the result order and the throughput (one beat per cycle on
+16-beat snippets, n/16 of a beat per cycle on snippets of n < 16 beats) are
+the same in both. Because an idle close rides the reduction like a merge,
 it still returns the slot's last merge, one cycle later.
