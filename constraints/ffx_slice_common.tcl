@@ -81,7 +81,9 @@ if {$scan_enable eq "free"} {
 
 # Reset
 # rst_n is asynchronous at the port and only reaches the reset synchronizer,
-# so its wire to the synchronizer is bounded to one cycle from the pin.
+# so its wire to the synchronizer is bounded to one cycle from the pin. Its
+# assertion also lowers sn_tready, cmd_ready and res_valid through the
+# synchronizer's clear, which no clock times.
 set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on rst_n, because the synchronizer owns the crossing.
 set_false_path -hold -from [get_ports rst_n]

@@ -112,6 +112,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Resets
 # Both resets are asynchronous at the port and reach only reset synchronizers,
 # in the top and in each slice, so the wires are bounded to one core cycle.
+# Their assertion also lowers chN_tready, ex_tvalid and ring_out_valid through
+# the synchronizers' clear, which no clock times.
 set_max_delay $core_cycle -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # No hold check on the resets, because the synchronizers own the release.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -43,8 +43,8 @@
 +`endif
 +
    // Open-record flag for the abort beat
-   always_ff @(posedge clk) begin
-     if (reset && ring_reset)
+   // The reset lowers ex_tvalid at an unclocked time, so the receiver may or may not take the
+   // beat offered at the edge where the reset lands. That beat counts as taken when it opens a
 --- a/rtl/ffx_lookup.sv
 +++ b/rtl/ffx_lookup.sv
 @@ -46,6 +46,7 @@

@@ -441,11 +441,15 @@ module ffx_export (
   end
 
   // Open-record flag for the abort beat
+  // The reset lowers ex_tvalid at an unclocked time, so the receiver may or may not take the
+  // beat offered at the edge where the reset lands. That beat counts as taken when it opens a
+  // record and as not taken when it ends one, so that the abort beat follows in either case.
+  // A receiver with no open record discards the abort beat as a packet of its own.
   always_ff @(posedge clk) begin
     if (reset && ring_reset)
       open_record <= 1'b0;
-    else if (ex_tvalid && ex_tready)
-      open_record <= !ex_tlast;
+    else if (ex_tvalid_q && ex_tready)
+      open_record <= !ex_tlast || (reset && open_record);
   end
 
 endmodule
