@@ -129,21 +129,21 @@ report_step top_1g1_function
 wait "$eco2_function"
 report_step top_eco2_function
 
-# Listed misses: each must still fail and stand in signoff/pending under its
+# Listed misses: each must still fail and stand in tb/pending under its
 # own name. One that passes has a stale row, which fails the landing.
 shopt -s nullglob
 for miss in tests/misses/*.sh; do
     name=$(basename "$miss" .sh)
     log="build/ci/miss_${name}.log"
     echo "== miss ${name}"
-    if ! grep -q "^${name} " signoff/pending; then
+    if ! grep -q "^${name} " tb/pending; then
         failed=$((failed + 1))
         failures+=("miss_${name}")
-        echo "   FAIL: not listed in signoff/pending"
+        echo "   FAIL: not listed in tb/pending"
     elif "$miss" > "$log" 2>&1; then
         failed=$((failed + 1))
         failures+=("miss_${name}")
-        echo "   FAIL: it passes now, so its row in signoff/pending must go"
+        echo "   FAIL: it passes now, so its row in tb/pending must go"
     else
         echo "   listed miss, still failing as listed"
     fi
