@@ -55,8 +55,16 @@ Clocks and resets
      - Ring-domain reset, active low, asynchronous at the port.
 
 Each reset asserts its domain at once and is released two edges of that
-domain's clock after the port rises. Every other register uses the
-synchronized reset as a synchronous reset. A reset must stay asserted for at
+domain's clock after the port rises. The handshake outputs ``chN_tready``,
+``ex_tvalid`` and ``ring_out_valid``, and the slice's ``sn_tready``,
+``cmd_ready`` and ``res_valid``, fall as soon as their reset is asserted,
+because each is its flop gated by the synchronized reset. Every register
+uses the synchronized reset as a synchronous reset. The fall is not timed to
+the clock, so a neighbour that is not reset with the block may see the
+transfer at the edge where the reset lands as taken or as not taken. Where
+such a neighbour must see a clean fall, drive the reset from a flop of the
+block's clock, so that the fall reaches the pin within the cycle like any
+other output change. A reset must stay asserted for at
 least 40 ns with both clocks running (four ring clock cycles, 40 core
 cycles), which is long enough for the other domain to see it through its own
 two-stage synchronizer and to abandon any transfer between the clocks. At
@@ -94,7 +102,7 @@ Top ports
    * - ``chN_tready``
      - out
      - 1
-     - Channel beat accepted. Driven by a flop.
+     - Channel beat accepted. Driven by a flop, gated by the core reset.
    * - ``chN_tdata``
      - in
      - 64
@@ -114,7 +122,7 @@ Top ports
    * - ``ex_tvalid``
      - out
      - 1
-     - Export beat valid. Driven by a flop.
+     - Export beat valid. Driven by a flop, gated by the core reset.
    * - ``ex_tready``
      - in
      - 1
@@ -138,7 +146,8 @@ Top ports
    * - ``ring_out_valid``, ``ring_out_write``
      - out
      - 1, 1
-     - The same, one ring cycle later.
+     - The same, one ring cycle later. ``ring_out_valid`` is gated by the
+       ring reset.
    * - ``ring_out_addr``, ``ring_out_data``
      - out
      - 16, 32
@@ -274,7 +283,11 @@ in. In revision 1 bits 215:176 are 0.
 An abort beat is a single beat with ``tlast`` set, bit 43 set and all other
 bits 0. It is sent once, as the first beat after a core reset, when a reset
 came after the receiver had taken beat 0 of a record and before it took
-beat 1. The receiver discards the packet that it ends. The flag that
+beat 1. A beat offered with ``ex_tready`` high at the edge where the reset
+lands may or may not have been taken, so it counts as taken when it is a
+record's beat 0 and as not taken when it ends a record. The receiver
+discards the packet that an abort beat ends, and an abort beat that finds
+no open record is a packet of its own. The flag that
 remembers the open record is cleared only when both resets are asserted
 together.
 
@@ -502,10 +515,11 @@ done rewrite has landed, and both outcomes are correct.
 Slice ports
 -----------
 
-All outputs are driven by flops, and all inputs but ``res_ready`` are
-registered at the slice's pins. ``res_ready`` enables the result register
-through one gate, so that ``res_valid`` can fall in the cycle after a
-transfer.
+All outputs are driven by flops, and ``sn_tready``, ``cmd_ready`` and
+``res_valid`` pass one more gate, which holds them low while the slice's
+reset is asserted. All inputs but ``res_ready`` are registered at the
+slice's pins. ``res_ready`` enables the result register through one gate,
+so that ``res_valid`` can fall in the cycle after a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +587,9 @@ command register no later than 10 cycles after the snippet's first beat is in
 the slice's input register. A command may arrive before its snippet.
 ``cmd_close`` and ``cmd_ignore`` are never both set. An idle close is sent
 only for a slot whose first snippet command has been sent, and at most one
-close is outstanding for each slot.
+close is outstanding for each slot. The slice queues idle closes apart from
+snippet commands, so ``cmd_ready`` depends on snippet commands alone and no
+run of idle closes delays a snippet's command.
 
 A beat is accepted when the counting stage takes it from the slice's input
 register. The pins may take up to two beats ahead of that, because

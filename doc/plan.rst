@@ -101,18 +101,22 @@ c·L(c) as two 16 x 6 products, and the lanes and groups are summed in a tree
 of four-input adders. Each slot's S and N are kept in flops, and an idle
 close returns the stored result without a sweep.
 
-Idle closes wait in a 16-entry queue of their own in the sweep and ride an
-issue slot to the reduction, one a cycle, never on a sweep's last group, so
-that only one result reaches the result queue in a cycle. An idle close that
-came before the sweep in flight may ride any of its other groups. One that
-came after it waits for that sweep's issue when the sweep closes a slot
-(results leave in command order) or merges the same slot (the close returns
-the last merge). A sweep starts only when the idle closes ahead of it fit
-into its first 15 groups. At most one close is outstanding per slot, so the
-queue never fills, and a run of idle closes between two snippets delays no
-sweep. With one holding register, as in the first build, each idle close in
-such a run cost the next sweep a cycle, and back-to-back 8-beat snippets
-then missed the S + 7 deadline.
+Idle closes go from the command register straight into a 16-entry queue of
+their own in the sweep, so only snippet commands take places in the
+command queue. Each snippet command carries the count of idle closes that
+arrived before it. A close leaves its queue only after every snippet
+command ahead of it has started its sweep, and rides an issue slot to the
+reduction, one a cycle, never on a sweep's last group, so that only one
+result reaches the result queue in a cycle. An idle close that came before
+the sweep in flight may ride any of its other groups. One that came after
+it waits for that sweep's issue when the sweep closes a slot (results leave
+in command order) or merges the same slot (the close returns the last
+merge). A sweep starts only when the idle closes ahead of it fit into its
+first 15 groups. At most one close is outstanding per slot, so the queue
+never overflows. A run of idle closes therefore delays no sweep and holds back
+no snippet command. In the in-order command queue the closes would pile up
+behind a snippet command that waits for its sweep, fill the queue and hold
+the next snippet's command past its deadline.
 
 Latency. With the last beat taken at cycle e, the counters are final at
 e+3. Group g is read at e+3+g, merged at e+4+g and written at e+5+g. The
@@ -1236,7 +1240,9 @@ bounded ``scan_en``'s paths into the ring domain by a core cycle, which put
      - 429
 
 Every port meets a flop next to its pin inside the slice, so the 179 ps left
-at the ready outputs covers a clock to output and a short wire.
+at the ready outputs covers a clock to output and a short wire. The ready
+and valid outputs also pass the gate that the slice's reset holds low, and
+their worst path starts at the reset synchronizer instead.
 
 Power and size
 ~~~~~~~~~~~~~~
