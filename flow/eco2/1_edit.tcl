@@ -473,7 +473,7 @@ proc chain_flops {chain} {
         if {[$inst findITerm SI] ne "NULL"} {
             lappend flops $inst
             set net [pin_net $inst SI]
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             set net [pin_net $inst A]
         } else {
             error "eco2: chain $chain passes [$inst getName], which is no flop or buffer"
