@@ -82,8 +82,9 @@ within 32 ring cycles after the later of the two resets ends.
 
 Ring reset alone (``ring_rst_n``) returns the ring registers to their reset
 values. While it is asserted ``ring_out_valid`` is low and ring transfers are
-dropped. After release the ring domain sends the (reset) configuration to the
-core, which adopts it. Traffic on the channels and the export continues.
+dropped. The core keeps its configuration until the reset values arrive,
+within 35 ns after the release. A configuration write already on its way to
+the core when the ring reset starts may still take effect first. Traffic on the channels and the export continues.
 
 Top ports
 ---------
@@ -193,7 +194,11 @@ A payload byte is a present byte whose index in the snippet (8 x beat +
 lane) is at or beyond the payload offset. Every snippet of a sampled,
 tracked flow counts its payload bytes into the flow's histogram. Each channel
 takes one beat per cycle sustained for snippets of 16 beats (128-byte
-snippets), and a snippet of n beats takes max(n, 16) cycles. The
+snippets), and a snippet of n beats takes max(n, 16) cycles. A one-beat
+snippet is also accepted by its slice no sooner than 16 cycles after the
+previous snippet's last beat, so behind a snippet of n beats it costs n - 1
+cycles more. For example, after a one-beat snippet at cycle 0 and a 16-beat
+snippet from cycle 16 to 31, a one-beat snippet is accepted at cycle 47. The
 channel is never held back by the export.
 
 After a core reset each channel discards beats up to and including the next
@@ -287,9 +292,12 @@ beat 1. A beat offered with ``ex_tready`` high at the edge where the reset
 lands may or may not have been taken, so it counts as taken when it is a
 record's beat 0 and as not taken when it ends a record. The receiver
 discards the packet that an abort beat ends, and an abort beat that finds
-no open record is a packet of its own. The flag that
-remembers the open record is cleared only when both resets are asserted
-together.
+no open record is a packet of its own. The flag that remembers the open
+record is cleared when both resets are asserted together for 2 ns or more,
+so two resets that overlap for the 40 ns minimum always clear it. It is kept
+when the core reset ends 2 ns or more before the ring reset starts, or
+starts 25 ns or more after the ring reset ends. Between those the outcome is
+not defined.
 
 Fixed-point arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -388,13 +396,15 @@ writes to them or to read-only registers are ignored.
      - WINDOW
      - 3:0
      - 8
-     - Packets per record, 1 to 8. A write of 0 or above 8 stores 8.
+     - Packets per record, 1 to 8. A write whose 32-bit value is 0 or above
+       8 stores 8.
    * - 0x0F0C
      - TIMEOUT
      - 11:0
      - 0x100
      - Idle timeout in scanner rounds of 64 core cycles. 0 disables idle
-       closes and the expiry of done and untracked entries.
+       closes and the expiry of done and untracked entries. Ages keep
+       counting while TIMEOUT is 0.
    * - 0x0F10 + 4c
      - UNTRACKED c (c = 0 to 3)
      - 31:0
@@ -422,7 +432,14 @@ Flow tracking
 -------------
 
 Each channel c is served by slice c with 16 slots. A slot number travels with
-the flow's data from allocation until its record has been exported.
+the flow's data from allocation until its record has been written into the
+export queue, and the slot is freed one cycle later. The record keeps a copy
+of the slot number in bits 37:34 while it waits in the queue.
+
+A snippet's lookup is made within 14 cycles of its first beat's transfer.
+With ``ex_tready`` high and no other record in progress, a record's beat 0
+is at ``ex_tdata`` 32 cycles after an idle close and within 58 cycles after
+the closing snippet's last beat.
 
 Lookup
 ~~~~~~
@@ -438,11 +455,14 @@ byte and compares the tag in both ways.
      - Action
    * - Live entry of this channel, slot still holds it
      - Hit. The packet count advances and the packet is recorded. The packet
-       that reaches the window closes the flow and turns the entry done.
+       whose count reaches or passes the window closes the flow and turns
+       the entry done.
    * - Live entry of another channel
      - Skipped, WRONG_CHANNEL advances.
-   * - Live entry whose slot is closing
-     - Skipped, as done.
+   * - Live entry whose slot is closing, of any channel
+     - Skipped, as done. A lookup of another channel sees an idle close
+       only when the close came before the lookup's check, two cycles after
+       its table read, and otherwise counts WRONG_CHANNEL.
    * - Done or untracked entry, not expired
      - Skipped, not counted. The entry's time stamp is renewed.
    * - Hash in the untracked buffer
@@ -463,7 +483,9 @@ position equal the entry's, so an entry left behind by a freed slot is
 treated as invalid. A way is replaced in the order invalid (or left behind,
 or expired), done, untracked. A done or untracked entry expires when it has
 not been seen for the idle timeout, and then counts as invalid, so a later
-flow with the same hash is tracked again. Expiry uses a 20-bit round stamp,
+flow with the same hash is tracked again. Expiry is judged with the TIMEOUT
+in force at the lookup, so raising TIMEOUT keeps an expired entry that the
+scrubber has not yet cleared. Expiry uses a 20-bit round stamp,
 and a scrubber clears expired entries in table cycles that no channel uses.
 
 Requests that meet on one resource
@@ -486,7 +508,8 @@ Requests that meet on one resource
      - One update a cycle. A lookup hit and an idle close of the same slot in
        one cycle: the hit wins, and the close is dropped.
    * - Untracked buffer
-     - Searched by every lookup. When full, the oldest entry is replaced.
+     - Searched by every lookup. A new hash takes a free or aged-out entry
+       first, else the entry inserted or seen longest ago.
    * - Export queue
      - Slices are served round robin. A slice whose result waits is not
        stalled; the slot returns later.
@@ -505,12 +528,19 @@ Idle closes
 A scanner visits one slot each cycle, so every slot is visited once a round
 of 64 cycles. The age of a live slot is the number of rounds since its last
 hit. When TIMEOUT is not 0 and the age reaches TIMEOUT, the slot is closed
-with reason idle. An entry of the untracked buffer is dropped in the same way
+with reason idle at that visit, 64 x TIMEOUT - 58 to 64 x TIMEOUT + 5 cycles
+after the lookup of the flow's last counted packet. A close that meets a busy
+command path (two or more commands for the slot's slice waiting in the top)
+waits for the slot's next visit, and again at each later visit that finds
+the path busy. An entry of the untracked buffer is dropped in the same way
 when its hash has not been seen for TIMEOUT rounds.
 
 A packet of a flow that arrives after its idle close either is skipped or
 starts a new flow. Which of the two happens depends on whether the entry's
-done rewrite has landed, and both outcomes are correct.
+done rewrite was made before the slot was freed, and both outcomes are
+correct. The outcome is settled when the slot is freed, so it is the same
+for every packet of the flow whose first beat is transferred after the
+record's beat 0 has appeared at ``ex_tdata``.
 
 Slice ports
 -----------
@@ -600,9 +630,12 @@ bank that it will use has been handed to the merge. A last beat is accepted
 at least S cycles after the previous snippet's last beat, so the merges of
 short snippets never queue up behind each other. At ``MERGE_W`` = 16, snippets
 of 16 beats run at one beat per cycle and 8-beat snippets (64-byte frames) at
-half rate, since a snippet of n beats takes max(n, S) cycles. Every counted
-snippet is in the slot's histogram within S + 7 cycles (23) of its last
-beat. ``cmd_first`` with ``cmd_ignore`` ignores the snippet and leaves the
+half rate, since a snippet of n beats takes max(n, S) cycles and a one-beat
+snippet is accepted no sooner than S cycles after the previous last beat.
+Every counted snippet of 8 beats or more is in the slot's histogram within
+S + 7 cycles (23) of its last beat, and a snippet of n < 8 beats within
+29 - n cycles (28 for one beat), since its command may come as late as its
+deadline. ``cmd_first`` with ``cmd_ignore`` ignores the snippet and leaves the
 slot's stored bins as they are. Bins saturate at 65535. An idle close returns the result of
 the slot's last merge. Results leave in command order.
 
@@ -639,7 +672,7 @@ changes the following.
      - 0
      - 2 (a pipeline scan flop at each end, each inverting)
 
-The merge, its deadline of S + 7 cycles after a snippet's last beat, the
+The merge, its deadlines after a snippet's last beat, the
 acceptance rules, the result order and the throughput (one beat per cycle on
 16-beat snippets, n/16 of a beat per cycle on snippets of n < 16 beats) are
 the same in both. Because an idle close rides the reduction like a merge,

@@ -27,7 +27,8 @@ stay byte for byte.
 The slot-tag scheme follows the address-management FIFO of "A Real-Time
 HMAC-SM3 Acceleration Engine for High-Volume Packets" (section 4.2). A slot
 number is taken from a free list when a flow is admitted, travels with the
-flow's data through every stage, and is returned when the record has left.
+flow's data through every stage, and is returned when the record has been
+queued for export.
 
 Measured figures below name the run (``r01``, ``r02``, listed in "Runs")
 or the report that gave them. Reports are named as the flow writes them in
@@ -129,7 +130,8 @@ Acceptance. A first beat at cycle f is accepted only when f is at least S
 cycles after the previous first beat and its bank's last group has been
 handed to the sweep by f+2. A last beat is accepted only S cycles or more
 after the previous last beat. A snippet of n beats therefore takes
-max(n, 16) cycles.
+max(n, 16) cycles, and a one-beat snippet, whose first beat is its last, is
+also taken no sooner than 16 cycles after the previous snippet's last beat.
 
 The second rule is what keeps short snippets inside their deadline. Take a
 16-beat snippet A with its last beat at e and an 8-beat snippet B right
