@@ -520,14 +520,19 @@ foreach chain $eco_scan_chains {
 }
 
 # Legalize
-# Old cells are locked, so that only the new ones move.
+# Old cells are locked, so that only the new ones move. The new cells keep a
+# site free on each side, because the read's muxes gather where the slot
+# state is densest and their pins overflowed the global routes there.
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $cell_block [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+set padded [get_cells [lmap inst $added {$inst getName}]]
+set_placement_padding -instances $padded -left $eco_cell_padding -right $eco_cell_padding
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -19,6 +19,9 @@ set anchor_box_margin 10
 set placement_rounds 30
 set pull_pin_limit 16
 
+# Sites kept free on each side of a new cell when it is legalized
+set eco_cell_padding 1
+
 # Overflow allowed at the end of a global route session, in tracks over the
 # router's adjusted capacity: the repair's buffers left 7 gcell edges one
 # track over it, each with free tracks, and detailed routing cleared them.
