@@ -217,7 +217,7 @@ def cell_kind(cell):
     base = base_name(cell)
     if re.match(r"(BUF|HB[1-4])", base):
         return "buffer"
-    if base.startswith("INV"):
+    if base.startswith(("INV", "CKINV")):
         return "inverter"
     if re.match(r"SDF[HL]x", base):
         return "scan_flop"
