@@ -206,7 +206,7 @@ ring chain. For shift, ``scan_en`` is held at 1 and both clocks run at
      - Flops per chain
    * - 0 to 15 (four per slice)
      - ``clk``
-     - 2,520, 2,521, 2,520 and 2,521
+     - 2,529 each
    * - 16 to 19
      - ``clk``
      - 2,932

@@ -964,7 +964,7 @@ by case analysis and ``func`` holds it at 0.
      - Left out
    * - Slice k, ``scan_in[4k+3:4k]``
      - ``clk``
-     - 2,501, 2,501, 2,501 and 2,502
+     - 2,529 each
      - the two reset-synchronizer flops
    * - Top, ``scan_in[19:16]``
      - ``clk``
