@@ -205,6 +205,30 @@ check-times: $(ECO2_SOURCES_DONE)
 check-times-broken:
 	BUILD_DIR=$(TIMES_BUILD)/broken tests/timestamps/run_broken.sh
 
+# The stress benches on the release, the grade and revision 2: the handshake
+# outputs at each reset's assertion, the abort beat where the core reset
+# lands, and the command deadline under runs of idle closes; then each on a
+# copy of the RTL with its repair taken out
+STRESS_BUILD := build/stress
+STRESS_TOP_RUNS := abort:abort_edge stress:reset_edge stress:close_burst stress:timeout_burst
+
+.PHONY: check-stress check-stress-broken
+
+check-stress: $(ECO2_SOURCES_DONE)
+	BUILD_DIR=$(STRESS_BUILD)/slice tests/stress/run.sh slice
+	EXTRA_DESIGN=designs/ffx_slice_1g1.json BUILD_DIR=$(STRESS_BUILD)/slice_1g1 tests/stress/run.sh slice
+	set -e; for design in design.json designs/ffx_top_1g1.json designs/ffx_top_eco2.json; do \
+	  revision=1; case $$design in *eco2*) revision=2 ;; esac; \
+	  for run in $(STRESS_TOP_RUNS); do \
+	    bench=$${run%%:*}; test=$${run#*:}; \
+	    EXTRA_DESIGN=$$design EXTRA_REVISION=$$revision STRESS_TEST=$$test \
+	      BUILD_DIR=$(STRESS_BUILD)/$$bench$$(basename $$design .json) tests/stress/run.sh $$bench; \
+	  done; \
+	done
+
+check-stress-broken:
+	BUILD_DIR=$(STRESS_BUILD)/broken tests/stress/run_broken.sh
+
 # Kit update ECO targets: no banned cell in any final netlist (the slices'
 # netlist inside the top too), and every macro and slice where the signed
 # layout has it. They judge the files as they stand.

@@ -448,3 +448,77 @@ the RTL's functions on every slot and every ring address and transfer kind,
 and ran the scan shift on the ECO's netlist. They did not run the sign-off
 command, the four-state run or any timed simulation. Their own benches are
 not part of the repository; the extended runs and the planted faults are.
+
+Reset outputs and idle closes
+-----------------------------
+
+Two changes after release 1.2 went to one reviewer who had no part in them,
+with the requirements, the plan and the specification: the handshake
+outputs gated by the synchronized reset, and idle closes queued apart from
+snippet commands in the slice. The reviewer also read the RTL and ran their
+own benches on it. Their cases are R1 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``ex_tvalid`` gated, the open-record flag read the gated output.
+       A reset falling 0.25 ns before an edge with beat 0 offered and
+       ``ex_tready`` high, and a receiver that sees the fall 0.45 ns late,
+       took beat 0 while the flag stayed 0. No abort beat followed, and the
+       receiver joined beat 0 to the next record.
+     - high
+     - The flag reads the flop. A beat offered at the edge where the reset
+       lands counts as taken when it opens a record and as not taken when it
+       ends one, so the abort beat follows either way, and a stray abort beat
+       is a packet of its own ("Export record").
+     - ``ffx_top_abort_tb`` ``abort_edge`` (the core reset 0.05 to 0.6 ns
+       before an edge with beat 0 or 1 offered, a receiver 0 to 0.5 ns
+       behind the pins)
+   * - R2
+     - The gated outputs fall at a time that no clock sets, so a neighbour
+       that is not in reset may sample the fall at its edge and take or miss
+       that transfer, possibly after a metastable sample.
+     - medium
+     - Kept, since the specification asks for these outputs low as soon as
+       the reset is asserted. The channels' discard and the abort beat make
+       either outcome safe at the block. "Clocks and resets" tells the
+       integrator to drive the reset from a flop of the block's clock where
+       a neighbour must see a clean fall.
+     - none (a property of the neighbour)
+   * - R3
+     - The specification's port table still called ``chN_tready`` and
+       ``ex_tvalid`` driven by a flop, the reset comments of both levels'
+       constraints said the resets reach only the synchronizers, and the
+       plan's grade budgets said every ready output starts at a flop next
+       to its pin.
+     - low
+     - Each reworded. The grade's slice has +42.4 ps at ``sn_tready`` and
+       +48.4 ps at ``cmd_ready`` at SS on paths from the synchronizer.
+     - sign-off ``slack``
+   * - R4
+     - The plan said the idle-close queue never fills. Sixteen closes behind
+       a waiting 16-beat snippet command fill it.
+     - low
+     - "never overflows"
+     - ``idle_overflow`` assertion
+
+The reviewer found no fault in the idle-close change. They traced closes of
+the slot of a waiting or running sweep, closes behind a closing sweep and
+ignored snippets cycle by cycle, and ran a copy of the slice bench that sends
+closes at once instead of after the previous snippet's last beat: six seeds
+of 1,600 snippets of 1 to 16 beats, runs of up to 16 closes, a fifth of the
+snippets ignored, and windows of 1 to 3. Results, their order and values
+matched the model, and the ``merge_deadline``, ``command_deadline``,
+``idle_overflow`` and ``idle_order`` assertions never fired. With 16 closes
+queued behind an early 16-beat command the queue filled to 16 without
+overflow, and at ``MERGE_W`` = 16 at most 15 closes can be ahead of a counted
+snippet, so the start rule holds no sweep back. Twelve core resets with 8 to
+16 closes queued left the ports low during reset and the first access after
+release right. Their benches are not part of the repository.

@@ -120,6 +120,8 @@ step slice_1g1_early signoff run signoff/ffx_slice_1g1.toml --early build/ffx_sl
 # revision 2, and the broken inter-arrival times it must catch
 step timestamps make check-times
 step timestamps_broken make check-times-broken
+step stress make check-stress
+step stress_broken make check-stress-broken
 
 wait "$top_function"
 report_step top_function

@@ -89,6 +89,8 @@ eco2_checks() {
     step eco2_views make check-views-ffx_top_eco2
     step timestamps make check-times
     step timestamps_broken make check-times-broken
+    step stress make check-stress
+    step stress_broken make check-stress-broken
 }
 
 # The grade's own checks, each with its broken inputs

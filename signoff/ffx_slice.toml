@@ -73,3 +73,9 @@ reason = "rst_n is asynchronous at the port and reaches only the reset synchroni
 top = "ffx_slice_stored_tb"
 files = ["models/fakeregfile_128x64.sv", "model/ffx_arith_pkg.sv", "model/ffx_slice_model.sv", "tests/stored_sums/ffx_slice_stored_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Handshake outputs at the assertion of rst_n
+[[extra_bench]]
+top = "ffx_slice_stress_tb"
+files = ["models/fakeregfile_128x64.sv", "tests/stress/ffx_slice_stress_tb.sv"]
+plusargs = ["+test=reset_edge"]

@@ -82,6 +82,12 @@ top = "ffx_slice_stored_tb"
 files = ["models/fakeregfile_128x64.sv", "model/ffx_arith_pkg.sv", "model/ffx_slice_model.sv", "tests/stored_sums/ffx_slice_stored_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Handshake outputs at the assertion of rst_n
+[[extra_bench]]
+top = "ffx_slice_stress_tb"
+files = ["models/fakeregfile_128x64.sv", "tests/stress/ffx_slice_stress_tb.sv"]
+plusargs = ["+test=reset_edge"]
+
 # Corners of the updated kit: Liberty without the banned cells, extraction
 # rules with 12% more wire capacitance on M1 to M7
 [[corner]]
