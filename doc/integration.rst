@@ -84,13 +84,14 @@ Notes on the views:
   ``ffx_top_shift.sdc``).
 * At the top, the slices are macros, so a flat analysis reads the slice's
   netlist and SPEF under each instance (``u_slice0`` to ``u_slice3``).
-  Such an analysis finds 58 drivers without parasitics, in both builds, and
-  none of them has a wire to extract. Forty-two are the ``CON`` outputs of
-  full adders (``FAx1``) whose inverted carry is not used: 20 are left
-  unconnected and 22 drive a net with no load (8 and 2 at the top, 3 and 5
-  in each slice). The other 16 are read-data bits 56 to 63 of the two flow
-  table SRAMs (``u_lookup.u_way0.u_macro`` and ``u_way1``), whose words
-  hold 56 bits with the top byte written as zero and never read.
+  Such an analysis finds 74 drivers without parasitics, in both builds, and
+  none of them has a wire to extract, since each drives a net with no load.
+  Fifty-eight are outputs of full adders (``FAx1``) that nothing reads: the
+  inverted carry ``CON`` of 2 adders at the top and 13 in each slice, and the
+  sum ``SN`` of one more adder in each slice. The other 16 are read-data
+  bits 56 to 63 of the two flow table SRAMs (``u_lookup.u_way0.u_macro``
+  and ``u_way1``), whose words hold 56 bits with the top byte written as
+  zero and never read.
 
 ``make check-views`` reads every set back. It checks that each file is
 there and not empty, that the GDS has the design as its one top cell at the
@@ -108,9 +109,11 @@ Slice boundary
 --------------
 
 Every signal pin of the slice is on its north edge, on M5, 0.024 x 0.24 um,
-every 0.48 um from x = 23.004 to 104.124 um in the order below. Every
+every 0.48 um from x = 22.956 to 104.076 um in the order below. Every
 port meets a flop next to its pin, except that ``res_ready`` enables the
-result register through one gate.
+result register through one gate, and ``sn_tready``, ``cmd_ready`` and
+``res_valid`` each leave their flop through one gate that the slice's
+synchronized reset holds low.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +138,7 @@ result register through one gate.
      - 66
 
 The supply pins are the slice's M6 straps, 28 of each net, 0.288 um wide and
-running the core width (x = 1.08 to 126.036 um). VSS straps start at y =
+running the core width (x = 1.08 to 125.928 um). VSS straps start at y =
 1.449 um and VDD straps at 1.833 um, each net every 5.4 um. The top lands on
 them from M7 with via arrays of 0.08 um cut pitch, and it routes over the
 slice on M7 only.
@@ -178,7 +181,7 @@ Clocks and resets
      - the ring node and chain 20
 
 The slice's tree delay from its ``clk`` pin is in its Liberty views as
-clock-tree arcs (107 to 145 ps at SS with a 20 ps input transition). The
+clock-tree arcs (116 to 164 ps at SS with a 20 ps input transition). The
 top's tree must reach each slice's ``clk`` pin that much ahead of its own
 flops. Paths between the clocks are bounded to 1 ns and cross through
 synchronizers.
@@ -327,10 +330,9 @@ well. The measure only informs, since each level's sign-off holds its own
 side, but the check fails if a group has no pins or no timed path.
 
 The figures below are from flat timing on the hand-off SPEF, func at SS,
-for the frozen build (r09's databases) and for the kit update's ECO (r11's),
-in the release run (run record "r13: release 1.0"). The copies' references
-are 415.2 to 417.5 ps in the frozen build and 431.1 to 432.6 ps after the
-ECO. ``scan_en`` is held at 0 in func and
+for the frozen build and for the kit update's ECO as rebuilt from the RTL in
+run r19. The copies' references are 381.6 to 384.7 ps in the frozen build
+and 397.4 to 399.8 ps after the ECO. ``scan_en`` is held at 0 in func and
 has no timed path, so the scan-in figures rest on ``scan_in`` alone.
 
 .. list-table:: Time used outside the slice in the final top, func at SS (ps)
@@ -347,80 +349,81 @@ has no timed path, so the scan-in figures rest on ``scan_in`` alone.
    * - Beats in
      - 600
      - ``u_slice2``
-     - 414.5
-     - 185.5
+     - 448.6
+     - 151.4
      - ``u_slice2``
-     - 408.7
-     - 191.3
+     - 468.1
+     - 131.9
    * - Beats ready
      - 700
+     - ``u_slice3``
+     - 572.9
+     - 127.1
      - ``u_slice2``
-     - 585.0
-     - 115.0
-     - ``u_slice2``
-     - 604.4
-     - 95.6
+     - 553.2
+     - 146.8
    * - Commands in
      - 550
-     - ``u_slice3``
-     - 423.3
-     - 126.7
-     - ``u_slice3``
-     - 417.7
-     - 132.3
+     - ``u_slice2``
+     - 431.9
+     - 118.1
+     - ``u_slice2``
+     - 467.2
+     - 82.8
    * - Command ready
      - 750
      - ``u_slice3``
-     - 630.5
-     - 119.5
+     - 634.4
+     - 115.6
      - ``u_slice2``
-     - 706.7
-     - 43.3
+     - 648.2
+     - 101.8
    * - Result ready
      - 450
+     - ``u_slice2``
+     - 317.2
+     - 132.8
      - ``u_slice3``
-     - 299.6
-     - 150.4
-     - ``u_slice3``
-     - 319.6
-     - 130.4
+     - 342.7
+     - 107.3
    * - Results out
      - 700
      - ``u_slice2``
-     - 615.4
-     - 84.6
+     - 539.3
+     - 160.7
      - ``u_slice2``
-     - 659.5
-     - 40.5
+     - 551.5
+     - 148.5
    * - Scan in
      - 400
-     - ``u_slice1``
-     - 579.1
-     - -179.1
      - ``u_slice0``
-     - 596.1
-     - -196.1
+     - 585.5
+     - -185.5
+     - ``u_slice0``
+     - 598.7
+     - -198.7
    * - Scan out
      - 400
-     - ``u_slice1``
-     - 720.8
-     - -320.8
-     - ``u_slice1``
-     - 731.2
-     - -331.2
+     - ``u_slice3``
+     - 718.8
+     - -318.8
+     - ``u_slice3``
+     - 737.0
+     - -337.0
 
-Every functional group stays within its budget, with at least 84.6 ps left
-in the frozen build and 40.5 ps after the ECO. The tightest after the ECO
-are the results (40.5 ps) and ``cmd_ready`` (43.3 ps). At FF every
+Every functional group stays within its budget, with at least 115.6 ps
+left in the frozen build and 82.8 ps after the ECO. The tightest after the
+ECO are the commands (82.8 ps) and ``cmd_ready`` (101.8 ps). At FF every
 functional group keeps 250 ps or more in both builds.
 
 The scan groups use more than their 0.40 ns in func. Each slice's chains
 start and end at the top's scan ports (``scan_in[4k+3:4k]`` and
 ``scan_out[4k+3:4k]`` for slice k), so the top's own 400 ps at those ports
 and the wire across the top to the slice pin both fall outside the slice.
-Flat timing still meets these paths in func, with 45.55 ps at the worst
-scan output at SS (16.31 ps after the ECO). The paths carry data only in shift, where
-their slack through the slices' scan pins is over 9.0 ns in both builds.
+Flat timing still meets these paths in func, with 75.51 ps at the worst
+scan output at SS (46.85 ps after the ECO). The paths carry data only in
+shift, where their slack through the slices' scan pins is over 9.0 ns in
+both builds.
 
 The top's own port budgets are the specification's figures (plan,
 "Targets"), and its SDC counts them from the mean clock arrival at the top's
@@ -443,66 +446,66 @@ SS.
        ``ch*_tuser``
      - input delay 450
      - 450
-     - 116.06
-     - 23.90
-     - 121.37
-     - 29.77
+     - 108.46
+     - 32.99
+     - 123.26
+     - 34.52
    * - Channel ready
      - ``ch*_tready``
      - output delay 400
      - 400
-     - 225.68
-     - 126.34
-     - 169.86
-     - 133.19
+     - 207.92
+     - 129.01
+     - 212.67
+     - 115.11
    * - Export ready
      - ``ex_tready``
      - input delay 500
      - 500
-     - 133.79
-     - 70.72
-     - 127.97
-     - 74.11
+     - 121.86
+     - 83.66
+     - 113.73
+     - 84.38
    * - Export
      - ``ex_tvalid``, ``ex_tdata``, ``ex_tlast``
      - output delay 550
      - 550
-     - 178.12
-     - 57.26
-     - 168.39
-     - 59.93
+     - 148.53
+     - 59.04
+     - 130.32
+     - 60.28
    * - Ring in
      - ``ring_in_*``
      - 4.5 ns on ``ring_clk``
      - 4500
-     - 4508.95
-     - 51.04
-     - 4552.57
-     - 43.91
+     - 4481.66
+     - 66.53
+     - 4518.41
+     - 66.28
    * - Ring out
      - ``ring_out_*``
      - 4.5 ns on ``ring_clk``
      - 4500
-     - 5240.80
-     - 73.84
-     - 5266.51
-     - 67.91
+     - 5190.63
+     - 69.71
+     - 5192.98
+     - 63.70
    * - Scan in
      - ``scan_en``, ``scan_in``
      - none
      - 400, and 4500 on ``scan_in[20]``
-     - 205.24
-     - 43.92
-     - 182.65
-     - 46.53
+     - 161.81
+     - 68.41
+     - 144.35
+     - 68.14
    * - Scan out
      - ``scan_out``
      - none
      - 400, and 4500 on ``scan_out[20]``
-     - 45.55
-     - 55.72
-     - 16.31
-     - 57.15
+     - 75.51
+     - 52.74
+     - 46.85
+     - 54.07
 
 The static IR-drop limit of 2.5% per rail is shared out as 1.0% inside the
 slice, measured from its M6 pins, and 1.5% in the top, from the bumps to the
@@ -570,7 +573,7 @@ all input values before the ECO runs.
 -------------
 
 The grade (``ffx_slice_1g1`` and ``ffx_top_1g1``) runs ``clk`` at 0.909 ns
-with the same ports, pins, outlines, macro places, external delays,
+with the same ports, pin sides, outlines, macro places, external delays,
 uncertainties and derates as release 1.0, on the updated kit. It is a
 build of its own from the RTL with the define ``FFX_GRADE_1G1``, not an
 ECO, and the interface specification ("1.1 GHz grade") lists what it
@@ -585,7 +588,7 @@ tool's extraction with the vias' resistance, as the hand-off SPEF is, so
 the grade's top was built and signed on slice views that time what
 sign-off times.
 
-The grade's chains, from the final netlists (run r14):
+The grade's chains, from the final netlists (run r19):
 
 .. list-table::
    :header-rows: 1
@@ -594,9 +597,9 @@ The grade's chains, from the final netlists (run r14):
      - Flops per chain
      - Data
    * - 0 to 15 (four per slice)
-     - 2,655, 2,656, 2,656 and 2,656: the slice's 2,653 or 2,654 and two
+     - 2,664, 2,664, 2,664 and 2,665: the slice's 2,662 or 2,663 and two
        of the top
-     - the first of each slice passes true, the others invert
+     - the fourth of each slice passes true, the others invert
    * - 16 to 19
      - 2,934: the top's 2,932 and two pipeline flops
      - true
@@ -607,7 +610,7 @@ The grade's chains, from the final netlists (run r14):
 The slice's budgets in the grade are below. Each is the worst slice at the
 grade's top placements plus 50 ps, rounded up to 50 ps (plan, "Partition
 budgets of the grade"), and flat timing on the final grade top (func, SS,
-hand-off SPEF, run r14) measured what the top uses.
+hand-off SPEF, run r19) measured what the top uses.
 
 .. list-table:: The grade's slice port budgets and flat timing at the final top (ps)
    :header-rows: 1
@@ -620,50 +623,51 @@ hand-off SPEF, run r14) measured what the top uses.
    * - Beats in
      - in
      - 550
-     - 426.8 (``u_slice2``)
-     - 123.2
+     - 388.1 (``u_slice2``)
+     - 161.9
    * - Beats ready
      - out
      - 700
-     - 496.0 (``u_slice3``)
-     - 204.0
+     - 456.8 (``u_slice2``)
+     - 243.2
    * - Commands in
      - in
      - 550
-     - 460.6 (``u_slice2``)
-     - 89.4
+     - 449.5 (``u_slice2``)
+     - 100.5
    * - Command ready
      - out
      - 700
-     - 546.1 (``u_slice3``)
-     - 153.9
+     - 537.0 (``u_slice3``)
+     - 163.0
    * - Result ready
      - in
      - 500
-     - 375.8 (``u_slice2``)
-     - 124.2
+     - 389.4 (``u_slice2``)
+     - 110.6
    * - Results out
      - out
      - 650
-     - 519.5 (``u_slice2``)
-     - 130.5
+     - 525.8 (``u_slice2``)
+     - 124.2
    * - Scan in
      - in
      - 500
-     - 455.8 (``u_slice1``)
-     - 44.2
+     - 442.9 (``u_slice0``)
+     - 57.1
    * - Scan out
      - out
      - 450
-     - 291.5 (``u_slice1``)
-     - 158.5
+     - 288.5 (``u_slice1``)
+     - 161.5
 
 Unlike release 1.0, every group is within its budget in the final top, the
 scan pins included. The top's own port delays are the specification's, and
 the export keeps 329 ps from its flops to the east pins and 379 ps from
-``ex_tready`` to its flop. Flat timing finds 137 drivers without
-parasitics, all with no wire (54 unconnected outputs and 83 on nets without
-loads, most of them full adders' unused ``CON``).
+``ex_tready`` to its flop. Flat timing finds 64 drivers without
+parasitics, all on nets without loads and so with no wire. They are 48 full
+adders' unused ``CON`` (40 at the top and 2 in each slice) and the same 16
+SRAM read-data bits as in release 1.0.
 
 Record timestamp ECO (revision 2)
 ---------------------------------
@@ -681,9 +685,11 @@ The top's outline, pins, pin order, the five memories and the four slices
 stay as signed, so its abstract keeps its geometry and a floorplan built on
 ``ffx_top_eco`` stays valid. Its Liberty, netlist, SPEF, SDC and GDS views
 are delivered again. Scan keeps its ports. The 40 new flops join the top's
-core chains near them (chain 20, on ``ring_clk``, takes none), so the
-lengths of chains 16 to 19 change, and a test program must take them from
-the final netlist, as ``tests/scan`` does.
+core chains near them (chain 20, on ``ring_clk``, takes none). In run r19
+they all went into chains 16 and 17, which grow to 2,949 and 2,955 flops,
+while chains 18 and 19 keep 2,932. A test program must take the lengths
+from the final netlist, as ``tests/scan`` does, because they can move with
+any rebuild.
 
 The released RTL, testbench and model are unchanged. Revision 2's RTL,
 testbench and model are the patches in ``eco/``, which make applies to a copy

@@ -643,25 +643,25 @@ Pins
        ``cmd_`` and ``res_``)
      - 170
      - M5, every 0.48 um
-     - 23.004 to 104.124
+     - 22.956 to 104.076
      - 10%
    * - Top, west
      - ``ch0_`` to ``ch3_`` (171 each, ``ch0_`` northmost), ``clk``,
        ``rst_n``
      - 686
-     - M4 397, M6 289
+     - M4 406, M6 280
      - 316.98 to 427.95
      - 17%
    * - Top, east
      - ``ex_``
      - 259
-     - M4 161, M6 98
+     - M4 153, M6 106
      - 316.98 to 398.03
      - 9%
    * - Top, south
      - ``ring_`` (102), ``scan_en``, ``scan_in``, ``scan_out`` (43)
      - 145
-     - M5 86, M7 59
+     - M5 88, M7 57
      - 128.112 to 140.064
      - 33%
 
@@ -927,7 +927,8 @@ short tree of their own, and each file then gets a ``BUFx16f`` fed two
 levels above the leaf buffer nearest its pins. That puts the files on the
 register tree, close to the flops' arrival. The slice's Liberty view gives
 the tree's delay at its ``clk`` pin. At SS and a 20 ps input transition it
-is 107 to 145 ps (TT 80 to 107 ps, FF 65 to 86 ps), and the top balances
+was 107 to 145 ps in run r09's view (TT 80 to 107 ps, FF 65 to 86 ps), and
+116 to 164 ps at SS in run r19's, and the top balances
 its own tree to it. The top's stages read the slice's view of each corner
 they time, and its hold is repaired to 16 ps at global route, because
 sign-off read one scan link at FF 3.4 ps below the flow's final figure (run
@@ -1026,7 +1027,7 @@ from +72.8 to +57.9 ps in the slice and from +116.1 to +108.5 ps at the top
 1.1 GHz grade
 -------------
 
-The grade runs the same function, ports, outlines, pins and floorplans at
+The grade runs the same function, ports, outlines, pin sides and floorplans at
 909 ps (1.1 GHz) at SS, with the same uncertainties and derates, and is built
 from the RTL on the updated kit, so synthesis never sees a banned cell and
 every extraction has the update's 12% more wire capacitance. Its
