@@ -85,13 +85,13 @@ check-xcheck-top-1g1:
 # each a copy of one RTL file in a copy of the grade's design file
 check-xcheck-1g1-broken:
 	@rm -rf $(G1_XCHECK)/broken && mkdir -p $(G1_XCHECK)/broken
-	sed "s/^      cmd_ready <= 1'b0;$$/      cmd_ready <= cmd_ready;/" rtl/ffx_sctl.sv > $(G1_XCHECK)/broken/ffx_sctl.sv
+	sed "s/^      cmd_ready_q <= 1'b0;$$/      cmd_ready_q <= cmd_ready_q;/" rtl/ffx_sctl.sv > $(G1_XCHECK)/broken/ffx_sctl.sv
 	! cmp -s rtl/ffx_sctl.sv $(G1_XCHECK)/broken/ffx_sctl.sv
 	sed 's|"rtl/ffx_sctl.sv"|"$(G1_XCHECK)/broken/ffx_sctl.sv"|' $(G1_SLICE_DESIGN) > $(G1_XCHECK)/broken/slice.json
 	if XCHECK_DESIGN=$(G1_XCHECK)/broken/slice.json BUILD_DIR=$(G1_XCHECK)/broken/slice tests/xcheck/run_slice.sh \
 	  > $(G1_XCHECK)/broken/slice.log 2>&1; then echo "the slice's four-state run passed a cmd_ready out of reset"; exit 1; fi
 	grep -m1 'control output unknown' $(G1_XCHECK)/broken/slice.log
-	sed "s/^      ch_tready <= 1'b0;$$/      ch_tready <= ch_tready;/" rtl/ffx_ingress.sv > $(G1_XCHECK)/broken/ffx_ingress.sv
+	sed "s/^      ch_tready_q <= 1'b0;$$/      ch_tready_q <= ch_tready_q;/" rtl/ffx_ingress.sv > $(G1_XCHECK)/broken/ffx_ingress.sv
 	! cmp -s rtl/ffx_ingress.sv $(G1_XCHECK)/broken/ffx_ingress.sv
 	sed 's|"rtl/ffx_ingress.sv"|"$(G1_XCHECK)/broken/ffx_ingress.sv"|' $(G1_TOP_DESIGN) > $(G1_XCHECK)/broken/top.json
 	if XCHECK_DESIGN=$(G1_XCHECK)/broken/top.json BUILD_DIR=$(G1_XCHECK)/broken/top tests/xcheck/run_top.sh \
