@@ -701,38 +701,74 @@ and timing.
 Status
 ------
 
-Release 1.0 (run record "r13: release 1.0") signs off both levels in both
-builds at the sign-off command's release bars, from a clean checkout: the
-slice at 127.008 x 152.010 um and the top at 268.164 x 429.030 um, with DRC
-and LVS clean. In the frozen build the slice has +72.8 ps of setup at SS and
-+6.1 ps of hold at FF, and the top +116.1 ps and +6.1 ps, with static IR
-drop of 0.57% in the slice and 1.34% in the top. After the kit update the
-slice has +57.9 ps and +7.8 ps, and the top +108.5 ps and +8.4 ps, with IR
-drop of 0.57% and 1.35%, on the same outlines, pins and macro places. Flat
-timing across the hierarchy on the hand-off SPEF keeps +45.6 ps of setup
-and +6.1 ps of hold in the frozen build, and +16.3 ps and +7.9 ps after the
-ECO.
+Run r19 (run record "r19: reset outputs and idle closes, every
+configuration rebuilt") rebuilt every configuration from the repaired RTL
+and signed each off at the sign-off command's default bars, on the
+released outlines and macro places, with DRC and LVS clean. Flat timing
+runs across the hierarchy on the hand-off SPEF of each top.
 
-The 1.1 GHz grade (run record "r14: the 1.1 GHz grade") signs off both
-levels at 909 ps at the sign-off command's default and release bars, on the same
-outlines, pins and macro places: +63.2 ps of setup at SS and +6.3 ps of
-hold at FF in the slice, +45.2 ps and +8.2 ps in the top, with IR drop of
-0.62% and 1.49%. Flat timing across the hierarchy keeps +44.1 ps of setup
-and +6.3 ps of hold.
+.. list-table:: Sign-off at the default bars, run r19 (setup at SS and hold at FF in ps)
+   :header-rows: 1
 
-Release 1.1 (run record "r15: release 1.1") rebuilt all six configurations
-from a clean checkout, byte for byte as signed, and signed each off at the
-release bars, with the figures above.
+   * - Configuration
+     - Verdict
+     - Setup
+     - Hold
+     - IR drop
+     - Flat timing, setup / hold
+   * - ``ffx_slice`` (slice, frozen)
+     - SIGNOFF PASS
+     - +73.2
+     - +6.3
+     - 0.57%
+     - not applicable
+   * - ``ffx_top`` (top, frozen)
+     - SIGNOFF PASS
+     - +108.1
+     - +4.8
+     - 1.34%
+     - +72.9 / +4.8
+   * - ``ffx_slice_eco`` (slice, kit update)
+     - SIGNOFF PASS
+     - +57.5
+     - +7.7
+     - 0.57%
+     - not applicable
+   * - ``ffx_top_eco`` (top, kit update)
+     - SIGNOFF PASS
+     - +97.5
+     - +7.6
+     - 1.34%
+     - +46.9 / +7.6
+   * - ``ffx_slice_1g1`` (slice, grade at 909 ps)
+     - SIGNOFF PASS
+     - +42.0
+     - +7.3
+     - 0.62%
+     - not applicable
+   * - ``ffx_top_1g1`` (top, grade at 909 ps)
+     - SIGNOFF PASS
+     - +49.5
+     - +10.3
+     - 1.49%
+     - +47.4 / +7.3
+   * - ``ffx_top_eco2`` (top, revision 2)
+     - SIGNOFF PASS
+     - +71.3
+     - +7.6
+     - 1.34%
+     - +48.8 / +7.6
 
-Revision 2's top (run record "r17: the record timestamp ECO") signs off at
-the sign-off command's default bars on the kit update's outline, pins and
-macro places: +89.9 ps of setup at SS and +8.1 ps of hold at FF, with IR
-drop of 1.35%, and flat timing across the hierarchy keeps +16.0 ps and
-+7.9 ps. Release 1.2 (run record "r18: release 1.2") rebuilt it and the
-six released configurations from a clean checkout, byte for byte as
-signed, and signed all seven off at the release bars.
+The release bars were not run on this build. Releases 1.0, 1.1 and 1.2
+(run records r13, r15 and r18) were signed off at them before the repairs,
+and a checkout of one of them rebuilds its databases with the two faults.
 
-After the kit update the views to use are the ``_eco`` sets in
+The Liberty views of the slice in the frozen build and after the kit
+update, and of the top in the frozen build, after the kit update and in
+revision 2, are written after an extraction that the timer does not read,
+so they carry no wire delay (README, "Open"). Time those blocks by flat
+timing on the hand-off SPEF. The grade's views read that SPEF and carry
+every wire. After the kit update the views to use are the ``_eco`` sets in
 ``build/views``, the ``_1g1`` sets for the 1.1 GHz grade, and
-``ffx_top_eco2`` for revision 2's top. Figures through the register files and SRAMs rest on their
-typical-only views and are estimates.
+``ffx_top_eco2`` for revision 2's top. Figures through the register files
+and SRAMs rest on their typical-only views and are estimates.

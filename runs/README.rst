@@ -334,3 +334,16 @@ register files' typical-only timing view are estimates.
      - as signed, 282 files byte for byte
      - as signed
      - ``r18_release_1_2.rst``
+   * - r19
+     - all seven configurations, rebuilt from the repaired RTL
+     - every level rebuilt to GDS, the ECOs on the rebuilt databases, full
+       sign-off at the default bars with ``--record`` (7 of 7 PASS) and 50
+       own steps
+     - ``ffx_slice`` +73.2, ``ffx_top`` +108.1, ``ffx_slice_eco`` +57.5, ``ffx_top_eco`` +97.5, ``ffx_slice_1g1`` +42.0, ``ffx_top_1g1`` +49.5, ``ffx_top_eco2`` +71.3 ps (sign-off, SS)
+     - 0
+     - +4.8 to +10.3 ps (sign-off, FF)
+     - revision 2's repair 3 tracks at 3 gcell edges (12 before its fix)
+     - 0
+     - 50,445, 51,286, 53,282, 54,937, 49,958, 48,393, 57,310 placed
+     - outlines as released
+     - ``r19_reset_and_idle_closes.rst``
